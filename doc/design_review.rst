@@ -144,4 +144,4 @@ nothing was run. Each fix is now part of the plan and of the Knapweed-HA interfa
        suppresses its snoops while the other remote socket holds the line dirty.
      - High
      - A ``WbDirty`` whose pull found no data passes its looked-up word unchanged.
-     - Message model. No directed testbench case yet.
+     - ``+test=races``, case ``murphi_m8_empty_pull``. Message model.

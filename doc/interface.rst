@@ -329,6 +329,10 @@ line n of the sector, and Rn clear means that none does.
   flag as it stands when the predecessor closes. A sibling request that arrives after the write is covered by its own
   hint write.
 - A miss writes an invalid way, or else the way that the set's round-robin pointer names, with the sibling's bit set.
+  The way is chosen at lookup, and a lookup that takes the pointer's way moves the pointer on to the next way. Eight
+  such misses in one set therefore replace all eight ways, and two misses in flight together in a full set take
+  different ways. Two misses in flight together can also pick the same invalid way, and the later write then
+  replaces the earlier one.
 - When several ways hit, the merged word goes into the lowest hit way, and every other hit way is written invalid in
   the same cycle.
 - A write that would not change the word is skipped.

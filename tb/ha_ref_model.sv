@@ -280,10 +280,11 @@ package ha_ref_model_pkg;
     int suppress_seen;
     int lines_delivered;
 
-    // HINT_EN as written, and the cycles at which it changed
+    // HINT_EN as written, and the spans of cycles in which the core can see it change
     bit hint_en = 1;
     bit hint_en_known = 1;
-    longint hint_en_changes[$];
+    longint hint_en_from[$];
+    longint hint_en_to[$];
 
     function new();
       foreach (sets[i])
@@ -340,17 +341,19 @@ package ha_ref_model_pkg;
       err_addr = '0;
     endfunction
 
-    function void set_hint_en(bit value);
-      if (value != hint_en || !hint_en_known)
-        hint_en_changes.push_back(cycle);
+    function void set_hint_en(bit value, int settle = 0);
+      if (value != hint_en || !hint_en_known) begin
+        hint_en_from.push_back(cycle);
+        hint_en_to.push_back(cycle + settle);
+      end
       hint_en = value;
       hint_en_known = 1;
     endfunction
 
-    // HINT_EN is taken as settled when it has not changed from 8 cycles before first till last
+    // HINT_EN is taken as settled when no change span meets the cycles from 8 before first till last
     function bit hint_en_stable(longint first, longint last);
-      foreach (hint_en_changes[i])
-        if (hint_en_changes[i] >= first - 8 && hint_en_changes[i] <= last)
+      foreach (hint_en_from[i])
+        if (hint_en_to[i] >= first - 8 && hint_en_from[i] <= last)
           return 0;
       return 1;
     endfunction

@@ -6,7 +6,7 @@ module knapweed_ha_tb;
   import ha_ref_model_pkg::*;
 
   // Design review findings and protocol model counterexamples, by run and case
-  //   R1  duplicate hint ways            test=races, r1_duplicate_ways (also Murphi P2)
+  //   R1  duplicate hint ways            test=races, hint_round_robin (last steps), r1_duplicate_ways (Murphi P2)
   //   R2  dropped data after a forward   test=races, r2_late_memory_data (also Murphi M5)
   //   R3  WbDirty closes on WbAck        test=races, r3_writeback_closes and r3_writeback_flood
   //   R4  acknowledge and request meet   test=races, r4_ack_meets_request (also Murphi P1)
@@ -17,7 +17,7 @@ module knapweed_ha_tb;
   //   R9  WbDirty from socket 0          test=errors, local_writeback (also Murphi M6)
   //   R10 gated registers reset          test=reset_start, test=resets, counters_after_reset
   //   R11 late responses after reset     test=resets, core_reset_mid_traffic (also Murphi M7), test=errors
-  //   M1 to M4, P4, P5                   test=races, murphi_* cases and order_data_before_response (M4)
+  //   M1 to M4, M8, P4, P5               test=races, murphi_* cases and order_data_before_response (M4)
 
   class in_item;
     ha_txn t;
@@ -622,7 +622,8 @@ module knapweed_ha_tb;
     moved = 0;
 
     // Check the reset window of the core ports
-    in_reset = core_fall >= 0 && cycle >= core_fall + 4 && (core_rise <= core_fall || cycle <= core_rise + 2);
+    in_reset = core_fall >= 0 && cycle >= core_fall + 4
+               && (core_rise <= core_fall || cycle <= core_rise + (test_mode ? 0 : 2));
     if (in_reset) begin
       if (mesh_req_ready || mesh_ack_ready || sock0_rsp_ready || sock1_rsp_ready || sock2_rsp_ready || sock0_dat_ready
           || sock1_dat_ready || sock2_dat_ready || mem_rdat_ready || mem_wack_ready)
@@ -1079,11 +1080,13 @@ module knapweed_ha_tb;
     apb_fall = pclk_cycle;
     apb_psel <= 0;
     apb_penable <= 0;
-    m.set_hint_en(1);
+
+    // The default can reach the core in any cycle until the APB logic has entered reset, reloaded CTRL and passed
+    // it through the core synchronizer, so no read is judged on HINT_EN over that span
+    m.set_hint_en(1, int'($ceil(4.0 * pclk_period / core_period)) + 4);
     #(4 * pclk_period);
     presetn = 1;
     apb_rise = pclk_cycle;
-    m.hint_en_changes.push_back(cycle + 40);
     $display("[%0d] presetn released after %0.3f ns", cycle, $realtime - start);
   endtask
 
@@ -1309,6 +1312,70 @@ module knapweed_ha_tb;
     drain();
     void'(send(0, OP_RD_SHARED, line0, -1, 0, 0, "sector_siblings_clear"));
     drain();
+    void'(send(0, OP_RD_SHARED, line0 | 40'h1, -1, 0, 0, "sector_siblings_clear_line1"));
+    drain();
+  endtask
+
+  // Replacement in a full hint set, then two ways that hold one sector
+  task automatic case_hint_ways();
+    bit [7:0] sets[2];
+    addr_t first[8];
+    addr_t second[8];
+    addr_t sector;
+    addr_t step_addr[$];
+    int step_agent[$];
+    int step_expect[$];
+    bit step_overlap[$];
+    sets = '{8'h5A, 8'hA5};
+    foreach (sets[s]) begin
+      begin_case($sformatf("hint_round_robin set=%02h", sets[s]));
+      for (int i = 0; i < 8; i++) begin
+        first[i] = fresh_sector(sets[s]);
+        second[i] = fresh_sector(sets[s]);
+      end
+      sector = fresh_sector(sets[s]);
+      step_addr.delete();
+      step_agent.delete();
+      step_expect.delete();
+      step_overlap.delete();
+
+      // Fill the invalid ways, then hit each of them
+      for (int i = 0; i < 16; i++) begin
+        step_addr.push_back(first[i % 8]);
+        step_agent.push_back(0);
+        step_expect.push_back(i < 8);
+        step_overlap.push_back(0);
+      end
+
+      // Replace every way through eight more misses, then hit the new sectors and miss the old ones
+      for (int i = 0; i < 24; i++) begin
+        step_addr.push_back(i < 16 ? second[i % 8] : first[i % 8]);
+        step_agent.push_back(0);
+        step_expect.push_back(i < 8 || i >= 16);
+        step_overlap.push_back(0);
+      end
+
+      // Two misses for one sector in flight together take two ways, and a hit on both merges them into the
+      // lower way and frees the other, which the next miss then takes
+      step_addr = {step_addr, sector, sector | 40'h1, sector | 40'h1, fresh_sector(sets[s])};
+      step_agent = {step_agent, 0, 0, 1, 0};
+      step_expect = {step_expect, 1, 1, 1, 1};
+      step_overlap = {step_overlap, 1, 0, 0, 0};
+      for (int i = 2; i < 8; i++) begin
+        step_addr.push_back(first[i]);
+        step_agent.push_back(0);
+        step_expect.push_back(0);
+        step_overlap.push_back(0);
+      end
+
+      // Run the steps one request at a time, except where two must overlap
+      foreach (step_addr[i]) begin
+        void'(send(step_agent[i], OP_RD_SHARED, step_addr[i], -1, step_expect[i], 0,
+                   $sformatf("hint set=%02h step %0d", sets[s], i)));
+        if (!step_overlap[i])
+          drain();
+      end
+    end
   endtask
 
   task automatic case_r1();
@@ -1487,6 +1554,8 @@ module knapweed_ha_tb;
     addr_t line1;
     req_item first;
     req_item waiter;
+    req_item writeback;
+    req_item reader;
 
     begin_case("murphi_m1_remote_behind_local");
     addr = fresh_line();
@@ -1521,6 +1590,27 @@ module knapweed_ha_tb;
     void'(send(1, OP_RD_SHARED, line1, -1, 1, 0, "murphi_m3_final_read"));
     drain();
 
+    // The LLC read waits behind a WbDirty whose pull finds no data, and must still snoop the new owner
+    begin_case("murphi_m8_empty_pull");
+    addr = fresh_sector() | 40'h1;
+    first = send(1, OP_RD_OWN, addr, 80, -1, 1);
+    waiter = send(2, OP_RD_SHARED, addr, 40);
+    wait_for_ack_point(first);
+    writeback = send(1, OP_WB_DIRTY, addr);
+    wait_until_answered(waiter);
+    rsp_latency_min[1] = 150;
+    rsp_latency_max[1] = 150;
+    wait_active(writeback);
+    reader = send(0, OP_RD_SHARED, addr, -1, 1, 0, "murphi_m8_local_read");
+    drain();
+    rsp_latency_min[1] = 3;
+    rsp_latency_max[1] = 20;
+    if (waiter.t.fwd_agent != 1 || writeback.t.fwd_agent != 0 || reader.t.fwd_agent != 2)
+      bench_error($sformatf("m8: forwarded by socket %0d, %0d and %0d, expected 1, none and 2", waiter.t.fwd_agent,
+                            writeback.t.fwd_agent, reader.t.fwd_agent));
+    if (reader.t.accept_cycle >= writeback.t.complete_cycle)
+      bench_error("m8: the LLC read was accepted after the WbDirty had finished");
+
     for (int offset = 0; offset <= 12; offset += 2) begin
       begin_case($sformatf("murphi_p4_word_at_write offset=%0d", offset));
       line0 = fresh_sector();
@@ -1543,6 +1633,7 @@ module knapweed_ha_tb;
   endtask
 
   task automatic test_races();
+    case_hint_ways();
     case_same_line();
     case_siblings();
     case_writeback_race();
@@ -1882,6 +1973,32 @@ module knapweed_ha_tb;
     traffic_on = 0;
     drain();
     check_counters("at the end");
+
+    // In test mode the pin drives the core reset itself, so the readies follow it at the next edge
+    begin_case("test_mode_core_reset");
+    test_mode = 1;
+    cycles(4);
+    fork
+      core_pulse(0.0, 0);
+      begin
+        @(negedge core_rst_n);
+        @(posedge core_clk);
+        if (mesh_req_ready || mesh_ack_ready || sock0_rsp_ready || sock1_rsp_ready || sock2_rsp_ready || sock0_dat_ready
+            || sock1_dat_ready || sock2_dat_ready || mem_rdat_ready || mem_wack_ready)
+          bench_error("test mode: a ready output is still high at the first edge after core_rst_n falls");
+        @(posedge core_rst_n);
+        @(posedge core_clk);
+        if (!(mesh_ack_ready && sock0_rsp_ready && sock1_rsp_ready && sock2_rsp_ready && sock0_dat_ready
+              && sock1_dat_ready && sock2_dat_ready && mem_rdat_ready && mem_wack_ready))
+          bench_error("test mode: a ready output is still low at the first edge after core_rst_n rises");
+      end
+    join
+    start_core();
+    test_mode = 0;
+    background(800);
+    traffic_on = 0;
+    drain();
+    check_counters("after the test-mode reset");
   endtask
 
   task automatic test_reset_start();
