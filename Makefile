@@ -6,9 +6,12 @@
 -include mk/model.mk
 -include mk/flow.mk
 -include mk/check.mk
+-include mk/scan.mk
+-include mk/signoff.mk
 
 help:
-	@echo "targets: ci sim fourstate model synth floorplan place ci-flow check-floorplan signoff-early layout-picture rebuild"
+	@echo "targets: ci sim fourstate model synth floorplan place cts grt route final ci-flow check-floorplan signoff-early"
+	@echo "         signoff signoff-checks final-check final-floorplan scan-shift layout-picture rebuild"
 .PHONY: help
 
 ci:

@@ -18,6 +18,10 @@ set_case_analysis 1 [get_ports presetn]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+
+# Drive the clock pins from a BUFx8, since the chip's clock tree ends in a strong buffer and a BUFx2 edge
+# would add about 60 ps of insertion delay and 150 ps of slew at the pin.
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {core_clk pclk}]
 set_load 4 [all_outputs]
 
 # On-chip variation

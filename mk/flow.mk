@@ -22,9 +22,14 @@ ASAP7_VT = LVT RVT SLVT
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(BLOCK_CONFIG) \
   WORK_HOME=$(WORK_HOME) TECH_DIR=$(TECH_DIR) NUM_CORES=$(NUM_CORES)
 STAMP = $(PYTHON_EXE) flow/lib/common_stamp.py --skip-under $(WORK_HOME) --exclude $(CHECK_SETTINGS)
+
+# Own settings that only later stages read
+SCAN_SETTINGS = SCAN_CHAINS SCAN_CHAIN_LENGTH SCAN_SEPARATE_CLOCK SCAN_NO_TAIL_PATTERN
+CLOCK_SETTINGS = MACRO_CLOCK_PIN BLOCK_SDC CLOCK_INSERTION_MAX_PS CLOCK_SKEW_MAX_PS
 KIT = $(FLOW_HOME)/platforms/asap7
 
-.PHONY: tech synth floorplan place ci-flow ci-check placed-db signoff-early signoff-early-synth rebuild clean-flow FORCE
+.PHONY: tech synth floorplan place cts grt route final ci-flow ci-check placed-db signoff-early signoff-early-synth \
+  rebuild clean-flow FORCE
 FORCE:
 
 # A stage reruns when the content of its inputs changes. Each stamp below is rewritten only then,
@@ -73,8 +78,9 @@ floorplan: $(RESULTS)/2_floorplan.odb
 
 $(STAMPS)/floorplan.json: $(VARIABLES) $(RESULTS)/1_synth.odb FORCE
 	@$(STAMP) --stage floorplan --variables $(VARIABLES) --after $(STAMPS)/synth.json --out $@ \
-	  --files "flow/$(BLOCK)/floorplan*" "flow/$(BLOCK)/io*" "flow/$(BLOCK)/pdn*" "flow/$(BLOCK)/scan*" \
-	    "flow/$(BLOCK)/macro*" "flow/lib/floorplan*" "flow/lib/pdn*" "flow/lib/scan*" flow/lib/common.tcl
+	  --exclude $(SCAN_SETTINGS) $(CLOCK_SETTINGS) \
+	  --files "flow/$(BLOCK)/floorplan*" "flow/$(BLOCK)/io*" "flow/$(BLOCK)/pdn*" \
+	    "flow/$(BLOCK)/macro*" "flow/lib/floorplan*" "flow/lib/pdn*" flow/lib/scan_swap.tcl flow/lib/common.tcl
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.json
 	$(ORFS) do-floorplan
@@ -84,10 +90,50 @@ place: $(PLACED_DB)
 
 $(STAMPS)/place.json: $(VARIABLES) $(RESULTS)/2_floorplan.odb FORCE
 	@$(STAMP) --stage place --variables $(VARIABLES) --after $(STAMPS)/floorplan.json --out $@ \
-	  --files "flow/$(BLOCK)/place*" "flow/lib/place*" flow/lib/common.tcl
+	  --exclude $(CLOCK_SETTINGS) \
+	  --files "flow/$(BLOCK)/place*" "flow/lib/place*" flow/lib/scan_stitch.tcl flow/lib/common.tcl
 
 $(PLACED_DB): $(STAMPS)/place.json
 	$(ORFS) do-place
+
+# Clock tree, with timing repair against the built tree
+cts: $(RESULTS)/4_cts.odb
+
+$(STAMPS)/cts.json: $(VARIABLES) $(PLACED_DB) FORCE
+	@$(STAMP) --stage cts --variables $(VARIABLES) --after $(STAMPS)/place.json --out $@ \
+	  --files "flow/lib/clock*" flow/lib/common.tcl
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.json
+	$(ORFS) do-cts
+
+# Global route, with repair on its parasitics
+grt: $(RESULTS)/5_1_grt.odb
+
+$(STAMPS)/grt.json: $(VARIABLES) $(RESULTS)/4_cts.odb FORCE
+	@$(STAMP) --stage grt --variables $(VARIABLES) --after $(STAMPS)/cts.json --out $@ \
+	  --files "flow/lib/route*" "flow/lib/clock_report*" flow/lib/common.tcl
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.json
+	$(ORFS) do-5_1_grt
+
+# Detailed route and filler cells
+route: $(RESULTS)/5_route.odb
+
+$(STAMPS)/route.json: $(VARIABLES) $(RESULTS)/5_1_grt.odb FORCE
+	@$(STAMP) --stage route --variables $(VARIABLES) --after $(STAMPS)/grt.json --out $@
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.json
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final report, netlist and GDS
+final: $(RESULTS)/6_final.gds
+
+$(STAMPS)/final.json: $(VARIABLES) $(RESULTS)/5_route.odb FORCE
+	@$(STAMP) --stage final --variables $(VARIABLES) --after $(STAMPS)/route.json --out $@
+
+$(RESULTS)/6_final.gds: $(STAMPS)/final.json
+	$(ORFS) do-finish
+	$(ORFS) do-gds
 
 # CI gate on the placed block
 # Keep these out of the stamps, since make passes them down to the flow when they are given on its command line.

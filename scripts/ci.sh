@@ -42,10 +42,11 @@ step lock signoff lock
 
 # Run the function checks beside the flow, since neither reads the other's results
 echo "ci: start function checks in the background"
-signoff_step build/ci/function --only lock,design,bench,mutants > build/ci/function.out 2>&1 &
+signoff_step build/ci/function --only lock,design,bench,coverage,mutants > build/ci/function.out 2>&1 &
 function_job=$!
 
 step fourstate make fourstate
+step scan-cases make scan-shift-cases
 step flow make ci-flow
 
 echo "ci: wait for the function checks"

@@ -1,14 +1,15 @@
 include = "signoff/knapweed_ha.limits.toml"
 design = "design.json"
 
-# The placed database until the block is routed; -D database=... names another
+# The routed block by default; -D database=3_place.odb names the placed one for an early run
 [vars]
 results = "build/knapweed_ha/results/asap7/knapweed_ha/base"
-database = "3_place.odb"
+database = "6_final.odb"
 
 [files]
 synth = "$results/1_2_yosys.v"
 odb = "$results/$database"
+gds = "$results/6_final.gds"
 
 # Modes
 [[mode]]
@@ -20,7 +21,22 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # Port budgets for the clock, reset and test pins in functional mode, which the specification's
-# entries leave out, and for every port in shift mode
+# entries leave out, and for every port in shift mode. The clock pins are driven by the end of the
+# chip's clock tree, which is stronger than a data driver.
+[[timing.port]]
+name = "core_clk"
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+driver = "BUFx8_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "pclk"
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+driver = "BUFx8_ASAP7_75t_R"
+load_ff = 4
+
 [[timing.port]]
 name = "*"
 modes = ["func"]

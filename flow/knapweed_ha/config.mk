@@ -44,3 +44,6 @@ export POST_SYNTH_TCL = $(BLOCK_DIR)/synth_report.tcl
 
 # Floorplan, pins, macros, power grid and placement
 include $(BLOCK_DIR)/floorplan.mk
+
+# Clock tree, routing and finishing
+include $(BLOCK_DIR)/route.mk

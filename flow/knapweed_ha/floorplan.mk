@@ -47,6 +47,14 @@ export IO_PLACER_V = M5
 export IO_MIN_DISTANCE = 2
 export PLACE_PINS_ARGS = -min_distance $(IO_MIN_DISTANCE) -min_distance_in_tracks -corner_avoidance $(DIE_MARGIN)
 
+# Scan chains
+# Chains are stitched by location after global placement, so that they do not pull the logic apart.
+export SCAN_CHAINS = 16
+export SCAN_CHAIN_LENGTH = 1000
+export SCAN_SEPARATE_CLOCK = pclk
+export SCAN_NO_TAIL_PATTERN = sync\.first
+export POST_GLOBAL_PLACE_TCL = $(FLOW_LIBRARY)/scan_stitch.tcl
+
 # Placement
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

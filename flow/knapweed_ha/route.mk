@@ -1,0 +1,30 @@
+# Knapweed-HA clock tree, routing and finishing settings
+
+ROUTE_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+ROUTE_LIBRARY := $(abspath $(ROUTE_HOME)/../lib)
+
+# Clock tree
+# Repair runs in the hook once the constraints are read again against the built tree.
+export MACRO_CLOCK_PIN = clk
+export CLOCK_INSERTION_MAX_PS = 350
+export CLOCK_SKEW_MAX_PS = 80
+export BLOCK_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Cluster the leaves and the clock gates tightly. With the tree builder's own clusters, some leaves drove
+# sinks up to 40 um away and the skew passed 110 ps.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list "$(CTS_BUF_LIST)" \
+  -sink_clustering_size 10 -sink_clustering_max_diameter 20 -macro_clustering_size 4 -macro_clustering_max_diameter 15
+export PRE_CTS_TCL = $(ROUTE_LIBRARY)/clock_prepare.tcl
+export POST_CTS_TCL = $(ROUTE_LIBRARY)/clock_finish.tcl
+
+# Timing repair
+# Hold is repaired with margin at both corners, because extraction moves hold by a few ps either way.
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 10
+
+# Global and detailed route
+export POST_GLOBAL_ROUTE_TCL = $(ROUTE_LIBRARY)/route_report.tcl
+
+# Finishing
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,36 @@
+# Clock tree wrap-up
+
+source $::env(PROJECT_DIR)/flow/lib/common.tcl
+source $::env(PROJECT_DIR)/flow/lib/clock_report.tcl
+source $::env(PROJECT_DIR)/flow/lib/clock_macros.tcl
+
+# Hang the macro clock pins on the register tree
+hang_macro_clocks $::env(MACRO_CLOCK_PIN)
+
+# Read the constraints again, so that the port budgets count from the built tree
+set ::clock_tree_built 1
+source $::env(BLOCK_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_insertion core_clk slow $::env(REPORTS_DIR)/4_cts_clock_insertion.txt
+write_endpoint_slack 4_cts_before_repair slow 500
+
+# Repair setup and hold on the built tree
+# Free the hold delay cells, which the kit's bar on its smallest cells also catches. With buffers alone the
+# repair took more than 11,000 cells.
+unset_dont_use $::env(HOLD_DELAY_CELLS)
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# Report the stage
+report_clock_insertion core_clk slow $::env(REPORTS_DIR)/4_cts_clock_insertion.txt
+report_stage_timing 4_cts
+write_endpoint_slack 4_cts slow 500
+foreach corner $::env(CORNERS) {
+  set scene [sta::find_scene $corner]
+  puts [format "clock finish: corner %s setup WNS %.1f ps, hold WNS %.1f ps" $corner \
+    [expr { [sta::worst_slack_scene $scene max] * 1e12 }] [expr { [sta::worst_slack_scene $scene min] * 1e12 }]]
+}

@@ -1,0 +1,55 @@
+#!/usr/bin/env bash
+# Block sign-off and own checks
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+out=build/signoff/knapweed_ha
+results=$(dirname "$(make -s placed-db)")
+
+# Run one named step and count its outcome
+step() {
+    local name=$1
+    shift
+    echo "signoff: start $name: $*"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "signoff: pass $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "signoff: FAIL $name ($((SECONDS - start)) s)"
+    fi
+}
+
+# Pass only on SIGNOFF PASS; an open item still counts as a miss here
+signoff_whole() {
+    mkdir -p "$(dirname "$out")"
+    signoff run signoff/knapweed_ha.toml -j 8 -D database=6_final.odb --out "$out" > "$out.log" 2>&1
+    local status=$?
+    tail -80 "$out.log"
+    local verdict
+    verdict=$(grep -E '^SIGNOFF ' "$out.log" | tail -1)
+    echo "signoff: verdict ${verdict:-none}"
+    [ "$status" -eq 0 ] && [[ "$verdict" == "SIGNOFF PASS" ]]
+}
+
+for name in 6_final.odb 6_final.gds 6_final.v 6_final.spef; do
+    if [ ! -f "$results/$name" ]; then
+        echo "signoff: FAIL, missing $results/$name"
+        exit 1
+    fi
+done
+
+step signoff signoff_whole
+step fourstate make fourstate
+step scan-shift make scan-shift NETLIST="$results/6_final.v"
+step final-check make final-check
+step final-floorplan make final-floorplan
+
+echo "signoff: failed steps: ${failures[*]:-none}"
+echo "signoff: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
