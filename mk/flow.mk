@@ -25,7 +25,7 @@ STAMP = $(PYTHON_EXE) flow/lib/common_stamp.py --skip-under $(WORK_HOME) --exclu
 
 # Own settings that only later stages read
 SCAN_SETTINGS = SCAN_CHAINS SCAN_CHAIN_LENGTH SCAN_SEPARATE_CLOCK SCAN_NO_TAIL_PATTERN
-CLOCK_SETTINGS = MACRO_CLOCK_PIN BLOCK_SDC CLOCK_INSERTION_MAX_PS CLOCK_SKEW_MAX_PS
+CLOCK_SETTINGS = MACRO_CLOCK_PIN MACRO_CLOCK_LEVELS_UP BLOCK_SDC CLOCK_INSERTION_MAX_PS CLOCK_SKEW_MAX_PS SCAN_REORDER_STEP_PS
 KIT = $(FLOW_HOME)/platforms/asap7
 
 .PHONY: tech synth floorplan place cts grt route final ci-flow ci-check placed-db signoff-early signoff-early-synth \
@@ -91,7 +91,8 @@ place: $(PLACED_DB)
 $(STAMPS)/place.json: $(VARIABLES) $(RESULTS)/2_floorplan.odb FORCE
 	@$(STAMP) --stage place --variables $(VARIABLES) --after $(STAMPS)/floorplan.json --out $@ \
 	  --exclude $(CLOCK_SETTINGS) \
-	  --files "flow/$(BLOCK)/place*" "flow/lib/place*" flow/lib/scan_stitch.tcl flow/lib/common.tcl
+	  --files "flow/$(BLOCK)/place*" "flow/lib/place*" flow/lib/scan_stitch.tcl flow/lib/scan_ports.tcl \
+	    flow/lib/common.tcl
 
 $(PLACED_DB): $(STAMPS)/place.json
 	$(ORFS) do-place
@@ -101,7 +102,7 @@ cts: $(RESULTS)/4_cts.odb
 
 $(STAMPS)/cts.json: $(VARIABLES) $(PLACED_DB) FORCE
 	@$(STAMP) --stage cts --variables $(VARIABLES) --after $(STAMPS)/place.json --out $@ \
-	  --files "flow/lib/clock*" flow/lib/common.tcl
+	  --files "flow/lib/clock*" flow/lib/scan_ports.tcl flow/lib/scan_reorder.tcl flow/lib/common.tcl
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.json
 	$(ORFS) do-cts

@@ -6,6 +6,7 @@ ROUTE_LIBRARY := $(abspath $(ROUTE_HOME)/../lib)
 # Clock tree
 # Repair runs in the hook once the constraints are read again against the built tree.
 export MACRO_CLOCK_PIN = clk
+export MACRO_CLOCK_LEVELS_UP ?= 0
 export CLOCK_INSERTION_MAX_PS = 350
 export CLOCK_SKEW_MAX_PS = 80
 export BLOCK_SDC = $(PROJECT_DIR)/constraints/func.sdc
@@ -17,6 +18,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list "$(CTS_BU
   -sink_clustering_size 10 -sink_clustering_max_diameter 20 -macro_clustering_size 4 -macro_clustering_max_diameter 15
 export PRE_CTS_TCL = $(ROUTE_LIBRARY)/clock_prepare.tcl
 export POST_CTS_TCL = $(ROUTE_LIBRARY)/clock_finish.tcl
+
+# Scan chains are reordered by clock arrival in steps of this size before hold repair
+export SCAN_REORDER_STEP_PS = 10
 
 # Timing repair
 # Hold is repaired with margin at both corners, because extraction moves hold by a few ps either way.

@@ -3,22 +3,25 @@
 source $::env(PROJECT_DIR)/flow/lib/common.tcl
 source $::env(PROJECT_DIR)/flow/lib/clock_report.tcl
 source $::env(PROJECT_DIR)/flow/lib/clock_macros.tcl
+source $::env(PROJECT_DIR)/flow/lib/scan_ports.tcl
+source $::env(PROJECT_DIR)/flow/lib/scan_reorder.tcl
 
 # Hang the macro clock pins on the register tree
-hang_macro_clocks $::env(MACRO_CLOCK_PIN)
+hang_macro_clocks $::env(MACRO_CLOCK_PIN) $::env(MACRO_CLOCK_LEVELS_UP)
 
 # Read the constraints again, so that the port budgets count from the built tree
 set ::clock_tree_built 1
 source $::env(BLOCK_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Reorder the chains against the built tree, ahead of hold repair
+scan_reorder $::env(SCAN_CHAINS) slow $::env(SCAN_REORDER_STEP_PS) $::env(SCAN_NO_TAIL_PATTERN)
+estimate_parasitics -placement
 report_clock_insertion core_clk slow $::env(REPORTS_DIR)/4_cts_clock_insertion.txt
 write_endpoint_slack 4_cts_before_repair slow 500
 
 # Repair setup and hold on the built tree
-# Free the hold delay cells, which the kit's bar on its smallest cells also catches. With buffers alone the
-# repair took more than 11,000 cells.
-unset_dont_use $::env(HOLD_DELAY_CELLS)
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -44,8 +44,8 @@ proc clock_root { net } {
   return [list "" $gated]
 }
 
-# Hang each held macro clock pin on the nearest ungated leaf of its own clock
-proc hang_macro_clocks { pin_name } {
+# Hang each held macro clock pin on the nearest ungated leaf of its own clock, or levels above that leaf
+proc hang_macro_clocks { pin_name levels_up } {
   set block [ord::get_db_block]
   set leaves {}
   foreach net [$block getNets] {
@@ -90,6 +90,14 @@ proc hang_macro_clocks { pin_name } {
     }
     if { $best eq "" } {
       utl::error FLW 922 "clock macros: no leaf of $root for $inst_name"
+    }
+    for { set level 0 } { $level < $levels_up } { incr level } {
+      foreach driver_pin [$best getITerms] {
+        if { [$driver_pin isOutputSignal] } {
+          set best [[[$driver_pin getInst] findITerm A] getNet]
+          break
+        }
+      }
     }
     $iterm connect $best
     puts [format "clock macros: %s on %s, %.1f um away" $inst_name [$best getName] \

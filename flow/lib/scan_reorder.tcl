@@ -1,0 +1,104 @@
+# Scan chain reorder by clock arrival
+
+# Return the late arrival of a rising clock at a pin, in ps, at one scene; empty where the clock does not reach it
+proc clock_arrival_ps { pin clock_name scene } {
+  set worst ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while { [$paths has_next] } {
+    set path [$paths next]
+    if { [regexp "^\\S+ (\\S+) \\S+ $clock_name \\^" [$path tag] -> path_scene] && $path_scene eq $scene } {
+      set arrival [expr { [$path arrival] * 1e12 }]
+      if { $worst eq "" || $arrival > $worst } {
+        set worst $arrival
+      }
+    }
+  }
+  $paths finish
+  return $worst
+}
+
+# Follow a chain from the net on its scan_in port to the flop that drives its scan_out port
+proc scan_chain_flops { net } {
+  set flops {}
+  while { $net ne "NULL" } {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if { [[$iterm getMTerm] getName] eq "SI" } {
+        set next [$iterm getInst]
+      }
+    }
+    if { $next eq "NULL" } {
+      break
+    }
+    lappend flops $next
+    set net [[$next findITerm QN] getNet]
+  }
+  return $flops
+}
+
+# Order each chain from the latest clocked flop to the earliest, in steps of a bucket, keeping the order by place
+# within a step. A shift path then never captures later than it launches, so the chains need hold repair only where
+# two flops share a step.
+proc scan_reorder { chain_count scene bucket_ps tail_pattern } {
+  set block [ord::get_db_block]
+  sta::worst_slack_cmd max
+  for { set chain 0 } { $chain < $chain_count } { incr chain } {
+    set in_port [$block findBTerm "scan_in\[$chain\]"]
+    set out_port [$block findBTerm "scan_out\[$chain\]"]
+    set head [scan_input_net $in_port]
+    set flops [scan_chain_flops $head]
+    if { [llength $flops] == 0 } {
+      utl::error FLW 915 "scan reorder: chain $chain has no flops"
+    }
+    set sink [scan_output_pin $out_port]
+    if { [$sink getNet] ne [[[lindex $flops end] findITerm QN] getNet] } {
+      utl::error FLW 916 "scan reorder: chain $chain does not end at scan_out\[$chain\]"
+    }
+
+    # Rank the flops by clock arrival
+    set clock_name ""
+    set ranked {}
+    set index 0
+    foreach inst $flops {
+      set pin [sta::find_pin "[$inst getName]/CLK"]
+      foreach clock [sta::all_clocks] {
+        set arrival [clock_arrival_ps $pin [sta::get_name $clock] $scene]
+        if { $arrival ne "" } {
+          break
+        }
+      }
+      if { $arrival eq "" } {
+        utl::error FLW 917 "scan reorder: no clock arrival at [$inst getName]"
+      }
+      lappend ranked [list [expr { -int(floor($arrival / $bucket_ps)) }] $index $inst]
+      incr index
+    }
+    set ordered {}
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $ranked]] {
+      lappend ordered [lindex $item 2]
+    }
+
+    # Keep a synchronizer's first stage off the end of the chain
+    set last [expr { [llength $ordered] - 1 }]
+    set tail $last
+    while { $tail > 0 && [regexp $tail_pattern [[lindex $ordered $tail] getName]] } {
+      incr tail -1
+    }
+    if { $tail != $last } {
+      set moved [lindex $ordered $tail]
+      set ordered [concat [lreplace $ordered $tail $tail] [list $moved]]
+    }
+
+    # Wire the new order
+    set source $head
+    foreach inst $ordered {
+      set scan_input [$inst findITerm SI]
+      $scan_input disconnect
+      $scan_input connect $source
+      set source [[$inst findITerm QN] getNet]
+    }
+    $sink disconnect
+    $sink connect $source
+    puts "scan reorder: chain $chain, [llength $ordered] flops"
+  }
+}
