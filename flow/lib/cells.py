@@ -175,15 +175,22 @@ def main():
                      and signature(cell) not in twins)
     if not scan_cells:
         fail("no scan flip-flops found")
-    dont_use = kit_bars + no_twin
 
-    # Clock tree, hold fix, tie, tap and filler cells
+    # Free the hold delay cells of the primary flavour, which the platform's bar on its smallest cells also
+    # catches. Without them, hold repair after the clock tree took about 12,800 two-stage buffers.
     buffers = sorted((cell for cell in used.values()
                       if is_buffer(cell) and cell.name.endswith(f"_{primary}")), key=lambda cell: cell.area)
+    hold_delay = [cell.name for cell in buffers if cell.name.startswith("HB")]
+    if not hold_delay:
+        fail("no hold delay cells found")
+    kit_barred = sorted(name for name in used if barred(name, kit_bars) and name not in hold_delay)
+    dont_use = kit_barred + no_twin
+
+    # Clock tree, hold fix, tie, tap and filler cells
     clock_buffers = [cell.name for cell in buffers
                      if not barred(cell.name, dont_use) and cell.drive >= args.clock_min_drive]
-    hold_buffer = next((cell.name for cell in buffers if not barred(cell.name, dont_use)), None)
-    hold_delay = [cell.name for cell in buffers if barred(cell.name, dont_use) and cell.name.startswith("HB")]
+    hold_buffer = next((cell.name for cell in buffers
+                        if not barred(cell.name, dont_use) and cell.name not in hold_delay), None)
 
     def by_class(lef_class, tag_list):
         return sorted((cell for cell in used.values()
@@ -226,7 +233,7 @@ def main():
     os.replace(f"{target}.new", target)
     print(f"cells: {len(no_twin)} flip-flops without a scan twin barred: {' '.join(no_twin)}")
     print(f"cells: clock tree {' '.join(clock_buffers)}")
-    print(f"cells: hold {hold_buffer}, delay cells {' '.join(hold_delay)} (barred unless a hold step frees them)")
+    print(f"cells: hold {hold_buffer}, delay cells {' '.join(hold_delay)}")
     print(f"cells: tie {tie_high[0].name} {tie_low[0].name}, tap {taps[0].name}, {len(fill_cells)} fillers")
     print(f"cells: wrote {os.path.join(args.out, 'cells.mk')}")
 
