@@ -30,7 +30,7 @@ export HOLD_SLACK_MARGIN = 10
 # Global and detailed route
 # Repair at global route is left out, because it took longer than the route itself on this block. What remains
 # after routing is mended by ECO on the routed database.
-export ROUTING_LAYER_ADJUSTMENT = 0.20
+export GRT_LAYER_ADJUSTMENT = 0.20
 export PRE_GLOBAL_ROUTE_TCL = $(ROUTE_LIBRARY)/route_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(ROUTE_LIBRARY)/route_report.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
