@@ -102,7 +102,7 @@ $(PLACED_DB): $(STAMPS)/place.json
 cts: $(RESULTS)/4_cts.odb
 
 $(STAMPS)/cts.json: $(VARIABLES) $(PLACED_DB) FORCE
-	@$(STAMP) --stage cts --variables $(VARIABLES) --after $(STAMPS)/place.json --out $@ \
+	@$(STAMP) --stage cts --variables $(VARIABLES) --after $(STAMPS)/place.json --out $@ --exclude $(ROUTE_SETTINGS) \
 	  --files "flow/lib/clock*" flow/lib/scan_ports.tcl flow/lib/scan_reorder.tcl flow/lib/common.tcl
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.json
