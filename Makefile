@@ -8,10 +8,11 @@
 -include mk/check.mk
 -include mk/scan.mk
 -include mk/signoff.mk
+-include mk/handoff.mk
 
 help:
 	@echo "targets: ci sim fourstate model synth floorplan place cts grt route final ci-flow check-floorplan signoff-early"
-	@echo "         signoff signoff-checks final-check final-floorplan scan-shift layout-picture rebuild"
+	@echo "         signoff signoff-checks final-check final-floorplan scan-shift handoff layout-picture routed-picture rebuild"
 .PHONY: help
 
 ci:

@@ -12,3 +12,11 @@ layout-picture: $(PLACED_DB)
 	PLACED_DB=$(PLACED_DB) IMAGE_FILE=$(WORK_HOME)/placed_full.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -gui flow/lib/place_image.tcl
 	convert $(WORK_HOME)/placed_full.png -resize 480x -colors 32 $(CURDIR)/doc/knapweed_ha_placed.png
+
+# Routed layout picture for the README
+.PHONY: routed-picture
+
+routed-picture: $(RESULTS)/6_final.gds
+	PLACED_DB=$(RESULTS)/6_final.odb IMAGE_FILE=$(WORK_HOME)/routed_full.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -gui flow/lib/place_image.tcl
+	convert $(WORK_HOME)/routed_full.png -resize 480x -colors 64 $(CURDIR)/doc/knapweed_ha_routed.png

@@ -166,7 +166,7 @@ signoff-early-synth: $(RESULTS)/1_synth.odb
 
 # Rebuild from the committed files alone
 rebuild: clean-flow
-	$(MAKE) place
+	$(MAKE) final
 
 clean-flow:
 	rm -rf $(TECH_DIR) $(TECH_STAMP) $(WORK_HOME)
