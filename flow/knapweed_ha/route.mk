@@ -37,9 +37,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 
 # Leave out antenna repair, since the kit's technology has no antenna rules. With overflows handed on, its
 # reroute also dropped the global routes that the parasitics estimate needs (EST-0005).
+export SKIP_ANTENNA_REPAIR = 1
+
 # Let the detailed router take the last overflows. At 20% the global router kept 11, in two cells at the top
 # edge of the east data macro, where the M5 and M7 tracks end at the macro's obstruction.
-export SKIP_ANTENNA_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # Finishing
