@@ -52,6 +52,16 @@ the standard-cell area in um2. A dash means that the stage was not reached.
      - \-
      - \-
      - 9,472
+   * - 005 scan chains and clock tree
+     - df93d40, d00f670 and later route settings
+     - global route
+     - -4.9 after the tree; -692.2 at global route
+     - not recorded
+     - +6.3 at FF after the tree; -103.4 at global route
+     - 11
+     - \-
+     - 11,042 after the tree (first pass)
 
 Records: 001-trial-synthesis.rst, 002-floorplan-layouts.rst, 003-trial-placement.rst,
-004-placement-after-ready-fix.rst.
+004-placement-after-ready-fix.rst,
+005-scan-and-clock-tree.rst.

@@ -49,6 +49,8 @@ step fourstate make fourstate
 step scan-shift make scan-shift NETLIST="$results/6_final.v"
 step final-check make final-check
 step final-floorplan make final-floorplan
+step stage-slack python3 scripts/stage_slack.py --reports "$(dirname "$results" | sed 's|/results/|/reports/|')/base" \
+    --run "make signoff at $(git rev-parse --short HEAD)" --out build/signoff/stage_slack.csv
 
 echo "signoff: failed steps: ${failures[*]:-none}"
 echo "signoff: $passed passed, $failed failed"

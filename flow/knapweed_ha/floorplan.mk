@@ -9,11 +9,10 @@ export SLOW_LIB_FILES ?= $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES ?= $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Outline
-# The core is sized from the netlist area at each floorplan run until RTL freeze.
-# At freeze, set FROZEN_CORE_SIZE to the width and height that the run printed.
+# The core was sized from the netlist area until RTL freeze, and is now fixed at the size that run 005 printed.
 export CORE_TARGET_UTILIZATION = 53
 export CORE_TARGET_ASPECT = 1.4
-export FROZEN_CORE_SIZE ?=
+export FROZEN_CORE_SIZE ?= 143.424 200.880
 # The die margin leaves room outside the core for the pins, clear of the macros and the M5 straps.
 export DIE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = $(FLOW_LIBRARY)/floorplan_outline.tcl

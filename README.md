@@ -9,57 +9,79 @@ mesh-stop blocks are meant to take over: a small Tcl library driven by make, on 
 
 ![Placed design](doc/knapweed_ha_placed.png)
 
-The picture is the placed database of commit df93d40, written by `make layout-picture`.
-Hint macros stand on the west side in two rows of two facing pairs, the data macros in the south-east as a facing
-pair. It is not signed off: the block has not yet been taken past placement.
+The picture is the placed database of commit df93d40, written by `make layout-picture`. Hint macros stand on the west
+side in two rows of two facing pairs, the data macros in the south-east as a facing pair.
+
+The block is not signed off. It has been taken through scan stitching, clock tree synthesis and hold repair, but
+global routing still ends with 11 overflows beside the east data macro, so there is no routed database, GDS or
+sign-off run yet.
 
 ## Targets and results
 
-Figures are from the run record "004 Placement after the ready fix" in `runs/`, made by `make ci` from a clean
-checkout of commit df93d40, at SS (0.63 V, 100 C) with 5% OCV and 35 ps setup uncertainty, after detailed placement
-and before clock tree synthesis and timing repair. Bench figures are from `signoff run --only lock,design,bench` in
-the same run.
+Figures are from the run record "005 Scan chains and clock tree" in `runs/`, at SS (0.63 V, 100 C) with 5% OCV, 35 ps
+setup and 8 ps hold uncertainty. The flow of that run is commit d00f670 through the clock tree stage; the global route
+settings came in the commits after it. Bench, coverage and mutant figures are from `make ci` on a clean checkout of
+d00f670.
 
 | Target | Limit | Result | State |
 |---|---|---|---|
-| Core clock, placed | 1.25 ns, WNS no worse than -62 ps for the trial netlist | WNS +8.2 ps, TNS 0 (ideal clocks) | met at placement |
-| Hold at placement | | -16.3 ps before hold repair | open, repair comes with the clock tree |
-| Size | about 50,000 cells as placed | 67,246 synthesized, 72,639 placed (taps and end caps included) | open, see below |
+| Core clock, setup after the clock tree | 1.25 ns | WNS -4.9 ps at SS (placement estimate, after repair) | open |
+| Hold after the clock tree | 8 ps uncertainty | WNS +18.5 ps at SS, +6.3 ps at FF | met before routing |
+| Clock insertion delay, with macro clock pins | 350 ps | 470.9 ps | missed |
+| Clock skew, with macro clock pins | 80 ps | 143.6 ps (134.5 ps over registers alone) | missed |
+| Size | about 50,000 cells as placed | 67,244 synthesized, about 72,700 placed before the tree | open, see below |
 | Tracker depth | 32 to 48 | 32 | the legal depth nearest the cell target |
-| Starting utilization | 53% | 52.9% (53.8% placed, cells, taps and macros over the core) | met |
-| Outline | 1.4 times taller than wide | die 145.908 x 203.580 um, core 143.748 x 201.420 um (28,954 um2), 1.401 | met, follows synthesis until RTL freeze |
-| SLVT share | at most 35% of cells | 16.7% (synthesis) | met |
+| Starting utilization | 53% | 53.0% | met |
+| Outline | 1.4 times taller than wide | die 145.584 x 203.040 um, core 143.424 x 200.880 um (28,811 um2), 1.401 | met, fixed at RTL freeze |
+| SLVT share | at most 35% of cells | 14.2% at synthesis, 11.2% placed | met |
+| Scan | 16 chains of at most 1,000 flops, one for `pclk` | 16 chains, longest 677, `pclk` chain 62 | met; shift simulation passes on the placed netlist |
+| Routing | no overflow, clean DRC | 11 global route overflows | open |
+| Static IR drop | 3% per rail | not measured | needs the routed block |
 | cycles per line | at most 2.0 | 2.0 | met |
 | cycles per request, peak | at most 1.0 | 1.0 | met |
 | Memory latency | at most 4 | 3 | met |
 | Snoop latency | at most 5 | 4 | met |
-| Clock insertion and skew | 350 ps, 80 ps | not measured | no clock tree yet |
-| Static IR drop | 3% per rail | not measured | no sign-off power run yet |
-| Scan | 16 chains of at most 1,000 flops | 10,163 scan flops swapped in, chains not stitched | open |
+| Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | met |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | met |
 
 The size is about 1.35 times the plan's target at the smallest legal depth. Each tracker entry costs about 1,250
 cells, and the part that does not scale with depth is about 29,000 cells, so no legal depth reaches 50,000. The depth
 trials are in the run record "001 Trial synthesis and tracker depth".
 
-## What is closed and what is open
+The block is flat, so flat timing across a hierarchy does not apply to it.
 
-Closed: the specification and its review table, the two protocol models (`make model`), the reference model and the
-twelve-run testbench (all runs pass), the full-size RTL, the flow through placement, the floorplan, the power grid
-(M1 and M2 rails, M5 and M6 straps, M8 and M9 straps) and the CI checks listed below.
+## RTL freeze
 
-Open, each with its figure in `signoff/pending`: cell count, clock tree, routing, the whole sign-off, scan
-stitching, the hand-off views and RTL freeze. The block is flat, so flat timing across a hierarchy does not apply.
+The RTL is frozen at commit df93d40 (no file under `rtl/` or `macros/` has changed since). The outline is fixed with
+it: `FROZEN_CORE_SIZE` in the floorplan settings holds the core of the run above, 143.424 by 200.880 um. A later RTL
+change needs a reason from a report, a review or a failing test.
+
+## What is open
+
+Each miss stands in `signoff/pending` with its figure.
+
+- Global routing keeps 11 overflows in two cells at the top edge of the east data macro, where the M5 and M7 tracks
+  end at the macro's obstruction. The flow now hands them to the detailed router, but no detailed route has run.
+- The clock tree misses both its targets. The tree builder puts the 71 clock gates on a tree of their own and delays
+  the register tree by four BUFx24 to match it; the register tree is seven levels deep below them. Shallower trees
+  (SLVT clock buffers, larger leaf clusters) or an own trunk are the next step. The trials are in run record 005.
+- Hold repair after the tree inserted 9,152 BUFx2 cells (4.1% of the area), mostly for SRAM inputs and for data
+  paths between gated and ungated branches. They crowd the data macro's channel, where the overflows are.
+- Freeing the HB delay cells for hold repair had side effects. Port buffering took HB3xp67 for 1,737 port buffers
+  (placement WNS -40.9 ps against -7.3 ps), synthesis used HB1xp67 as buffers, and hold repair still chose BUFx2.
+  The port buffer cell should be named, and synthesis should keep the delay cells barred.
+- Not run: detailed route, fill, GDS, the whole sign-off in both modes, `make signoff` end to end, IR drop, the
+  insertion and skew check on the routed block, the hand-off views and the ECO stage.
 
 Known weaknesses:
-- Two mutants survive the mutant check, within its bars (a hint bit of one tracker entry stuck at 1, and one
-  round-robin bit stuck at 0). They still need better tests.
-- The resets run fails with seed 21 (not one of the configured seeds): a read just after an APB reset alone is
-  broadcast where the bench's model expects suppression. Broadcasting is the safe outcome, and the bench's window
-  for `HINT_EN` returning to its default may be too early. It is not settled.
-- Counterexample M8 of the message model (a writeback whose pull finds no data passes its hint word on) has no
-  directed testbench case yet.
-- The floorplan check accepts unstitched chains and says so. It will hold the chains to the plan once they are
-  stitched.
+- One mutant survives (a tracker entry's hint bit stuck at 1). The bit is loaded at allocation and overwritten in
+  the next cycle before anything reads it, so no input is known to reach it; this rests on reasoning and a faulty copy
+  that passed every run, not on a proof.
+- Branch `ha_hint.sv` line 176 (the invalidation of duplicate hint ways from the second write slot) is not covered.
+- RTL assertions guarded only by the reset can fire at the first edge from a random start, before the reset
+  synchronizer has settled (`reset_start` with Verilator seeds 5 and 6). The configured runs pass.
+- Setup at the clock stage rests on placement parasitics. Repair at global route is switched off, so the routed
+  block will need the ECO stage.
 
 ## Using it
 
@@ -71,22 +93,33 @@ The test command is:
 
     make ci
 
-It runs, from a clean checkout: `signoff lock`; `signoff run signoff/knapweed_ha.toml --only lock,design,bench,mutants`;
-the four-state simulation (`make fourstate`); the flow through placement with its constraint, macro and supply gate
-(`make ci-flow`); `signoff run --early` on the placed database; and the floorplan and scan check
-(`make check-floorplan`). It prints `N passed, N failed` at the end and takes about 30 minutes on 15 cores.
+It runs, from a clean checkout: `signoff lock`; `signoff run signoff/knapweed_ha.toml --only
+lock,design,bench,coverage,mutants`; the four-state simulation (`make fourstate`); the scan shift simulation on its
+small good and broken netlists (`make scan-shift-cases`); the flow through placement with its constraint, macro and
+supply gate (`make ci-flow`); `signoff run --early` on the placed database; and the floorplan and scan check
+(`make check-floorplan`). It prints `N passed, N failed` at the end and took about 35 minutes on 15 cores from a clean
+clone of d00f670, most of it in the mutant check.
 
 | Target | What it does |
 |---|---|
 | `make sim` | builds the testbench with Verilator and runs every run of design.json |
 | `make fourstate` | short Icarus run: no control output unknown after reset |
 | `make model` | generates, compiles and checks both Murphi models (outside CI, about four minutes) |
-| `make synth`, `make floorplan`, `make place` | flow stages; each reruns only when its inputs' content changed |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | flow stages; each reruns only when its inputs' content changed |
 | `make ci-flow` | placement gate: unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies |
 | `make signoff-early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains and routing layers |
-| `make layout-picture` | writes doc/knapweed_ha_placed.png from the placed database |
-| `make rebuild` | removes build/ results and rebuilds through placement from the committed files |
+| `make scan-shift` | shifts patterns through every chain of a netlist (`NETLIST=`, the final one by default) |
+| `make signoff` | rebuilds the block from the committed files to GDS, then runs `signoff run` and the project's own checks |
+| `make signoff-checks` | the sign-off part alone: the whole run in both modes, four-state, scan shift, clock and SLVT targets, floorplan |
+| `make handoff` | GDS, netlist, SPEF, SDC, LEF abstract and one Liberty view a corner, in build/handoff |
+| `make layout-picture`, `make routed-picture` | the pictures in doc/ from the placed or the routed database |
+| `make rebuild` | removes build/ results and rebuilds to GDS from the committed files |
+
+`make signoff` takes hours and runs outside CI. Its own checks are: the scan shift simulation on the final netlist,
+the four-state simulation, clock insertion and skew with the macro clock pins at SS on the extracted routed block
+(`make final-check`, which also holds the SLVT share), and the floorplan and scan targets on the routed block. None of
+them has run on a routed block yet.
 
 Build results go to `build/`, which can be a link to a cache folder. Nothing under it is committed.
 
