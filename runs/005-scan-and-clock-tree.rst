@@ -162,7 +162,13 @@ The worst 500 endpoints are all hint macro inputs. On the worst path, an AND3x4 
 which points at long detoured wires rather than logic. Only 12 of the worst 500 endpoints are the same at placement,
 after the tree and at global route, so these reports cannot yet give the stage margins.
 
-A detailed route of this database was started with 14 threads to see how much of the global route estimate is real.
-It had not finished when this record was written, and its result is not part of this run.
+A detailed route of this database, started with 14 threads by the flow's own target to see how much of the global
+route estimate is real, stopped after 8 minutes (26 GB peak) on a net that it could not route::
+
+    [ERROR DRT-0255] Maze Route cannot find path of net net16169 in worker of routeBox ( 31920 159600 ) ( 35910 163590 ).
+
+The net runs from a hold buffer at (33.7, 163.6) um to ``ce_in`` of hint way 1, whose pins face the 10 um channel
+between ways 0 and 1. The pin lies just below the macro's top edge, where the channel's mouth is also crowded. Pin
+access at the hint macros has to be checked before the next route.
 
 Not run: detailed route to completion, fill, GDS, the whole sign-off, IR drop, ``make signoff``, the hand-off views.

@@ -61,7 +61,9 @@ change needs a reason from a report, a review or a failing test.
 Each miss stands in `signoff/pending` with its figure.
 
 - Global routing keeps 11 overflows in two cells at the top edge of the east data macro, where the M5 and M7 tracks
-  end at the macro's obstruction. The flow now hands them to the detailed router, but no detailed route has run.
+  end at the macro's obstruction. The flow hands them to the detailed router. Global route parasitics then read
+  -692 ps of setup at the hint macro inputs, and a trial detailed route stopped on a hold buffer's net into `ce_in`
+  of hint way 1 that it could not route (DRT-0255).
 - The clock tree misses both its targets. The tree builder puts the 71 clock gates on a tree of their own and delays
   the register tree by four BUFx24 to match it; the register tree is seven levels deep below them. Shallower trees
   (SLVT clock buffers, larger leaf clusters) or an own trunk are the next step. The trials are in run record 005.
