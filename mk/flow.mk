@@ -59,14 +59,14 @@ $(VARIABLES): $(TECH_DIR)/tech.mk $(TECH_DIR)/cells.mk FORCE
 synth: $(RESULTS)/1_synth.odb
 
 $(STAMPS)/yosys.json: $(VARIABLES) FORCE
-	@$(STAMP) --stage synth --name yosys --variables $(VARIABLES) --also SYNTH_SCRIPT SLVT_MAX_PCT \
+	@$(STAMP) --stage synth --name yosys --variables $(VARIABLES) --also SYNTH_SCRIPT SLVT_MAX_PCT HOLD_DELAY_CELLS \
 	  --exclude SDC_FILE POST_SYNTH_TCL --out $@
 
 $(SYNTH_NETLIST): $(STAMPS)/yosys.json
 	$(ORFS) do-yosys
 
 $(STAMPS)/synth.json: $(VARIABLES) $(SYNTH_NETLIST) FORCE
-	@$(STAMP) --stage synth --variables $(VARIABLES) --also SYNTH_SCRIPT SLVT_MAX_PCT \
+	@$(STAMP) --stage synth --variables $(VARIABLES) --also SYNTH_SCRIPT SLVT_MAX_PCT HOLD_DELAY_CELLS \
 	  --files flow/lib/common.tcl $(SYNTH_NETLIST) --out $@
 
 # Copy the SDC here too, since the flow copies it only when Yosys runs

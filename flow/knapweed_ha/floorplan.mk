@@ -55,6 +55,8 @@ export SCAN_NO_TAIL_PATTERN = sync\.first
 export POST_GLOBAL_PLACE_TCL = $(FLOW_LIBRARY)/scan_stitch.tcl
 
 # Placement
+# Buffer the ports with the smallest plain buffer. Left to choose, the placer took HB3xp67 delay cells.
+export BUFFER_PORTS_ARGS = -buffer_cell $(HOLD_BUF_CELL)
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60

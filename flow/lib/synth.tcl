@@ -15,6 +15,11 @@ foreach pattern $::env(DONT_USE_CELLS) {
   lappend dont_use_args -dont_use $pattern
 }
 
+# Keep the hold delay cells out of mapping, because ABC otherwise takes HB1xp67 as its cheapest buffer
+foreach cell $::env(HOLD_DELAY_CELLS) {
+  lappend dont_use_args -dont_use $cell
+}
+
 # Read cells and macros as black boxes
 read_liberty -overwrite -setattr liberty_cell -lib {*}$::env(LIB_FILES)
 
