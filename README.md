@@ -71,7 +71,8 @@ Each miss stands in `signoff/pending` with its figure.
   paths between gated and ungated branches. They crowd the data macro's channel, where the overflows are.
 - Freeing the HB delay cells for hold repair had side effects. Port buffering took HB3xp67 for 1,737 port buffers
   (placement WNS -40.9 ps against -7.3 ps), synthesis used HB1xp67 as buffers, and hold repair still chose BUFx2.
-  The port buffer cell should be named, and synthesis should keep the delay cells barred.
+  Commit 237f533 names the port buffer cell and keeps the delay cells out of synthesis; it has been taken through
+  placement in CI only, not through the clock tree.
 - Not run: detailed route, fill, GDS, the whole sign-off in both modes, `make signoff` end to end, IR drop, the
   insertion and skew check on the routed block, the hand-off views and the ECO stage.
 
