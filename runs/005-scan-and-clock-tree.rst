@@ -171,4 +171,9 @@ The net runs from a hold buffer at (33.7, 163.6) um to ``ce_in`` of hint way 1, 
 between ways 0 and 1. The pin lies just below the macro's top edge, where the channel's mouth is also crowded. Pin
 access at the hint macros has to be checked before the next route.
 
+Commit 237f533 then kept the delay cells out of synthesis and named BUFx2 as the port buffer. Taken through placement
+from a clean clone (``make ci-flow``, ``make check-floorplan`` and the early sign-off, all passing), it placed 1,217
+input and 808 output buffers as BUFx2, no HB cell came out of synthesis, and setup WNS after detailed placement was
+-30.9 ps (TNS -794.5 ps). It has not been taken through the clock tree.
+
 Not run: detailed route to completion, fill, GDS, the whole sign-off, IR drop, ``make signoff``, the hand-off views.
