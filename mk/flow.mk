@@ -4,6 +4,8 @@ BLOCK ?= knapweed_ha
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
 NUM_CORES = 6
+# Detailed routing gets more threads, since it is the longest stage. Both counts stay fixed so that runs repeat.
+ROUTE_CORES = 8
 
 TECH_DIR = $(CURDIR)/build/tech
 WORK_HOME = $(CURDIR)/build/$(BLOCK)
@@ -125,7 +127,8 @@ $(STAMPS)/route.json: $(VARIABLES) $(RESULTS)/5_1_grt.odb FORCE
 	@$(STAMP) --stage route --variables $(VARIABLES) --after $(STAMPS)/grt.json --out $@
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route.json
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final report, netlist and GDS
 final: $(RESULTS)/6_final.gds

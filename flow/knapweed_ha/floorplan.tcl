@@ -115,6 +115,52 @@ for { set i 0 } { $i < [llength $macros] } { incr i } {
   }
 }
 
+# Check the pin edges against the M5 supply straps
+# The router reaches the M4 macro pins from M5 and along M4, so an M5 strap that runs along a pin edge blocks them.
+# Each strap pair starts at core left + offset + k * pitch, as pdngen lays it, and the check runs before the grid.
+set strap_left [expr { $core_left + $::env(PDN_M5_OFFSET) - $::env(PDN_M5_WIDTH) / 2.0 }]
+set strap_span [expr { 2 * $::env(PDN_M5_WIDTH) + $::env(PDN_M5_SPACING) }]
+set pitch $::env(PDN_M5_PITCH)
+set clearance $::env(MACRO_PIN_STRAP_CLEARANCE)
+foreach inst $macros {
+  set pin_left {}
+  set pin_right {}
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set box [$iterm getBBox]
+    set left [expr { [$box xMin] / double($dbu) }]
+    set right [expr { [$box xMax] / double($dbu) }]
+    if { $pin_left eq {} || $left < $pin_left } {
+      set pin_left $left
+    }
+    if { $pin_right eq {} || $right > $pin_right } {
+      set pin_right $right
+    }
+  }
+  if { $pin_left eq {} } {
+    utl::error FLW 924 "floorplan: [$inst getName] has no signal pins"
+  }
+  set first [expr { int(floor(($pin_left - $clearance - $strap_left - $strap_span) / $pitch)) }]
+  set last [expr { int(ceil(($pin_right + $clearance - $strap_left) / $pitch)) }]
+  set nearest {}
+  for { set k $first } { $k <= $last } { incr k } {
+    set a [expr { $strap_left + $k * $pitch }]
+    set b [expr { $a + $strap_span }]
+    set gap [expr { max($a - $pin_right, $pin_left - $b) }]
+    if { $nearest eq {} || $gap < $nearest } {
+      set nearest $gap
+    }
+  }
+  if { $nearest < $clearance } {
+    utl::error FLW 923 [format "floorplan: the pins of %s (x %.3f to %.3f um) lie %.3f um from an M5 strap,\
+      less than %.3f" [$inst getName] $pin_left $pin_right $nearest $clearance]
+  }
+  puts [format "floorplan: %-40s pins at x %.3f to %.3f um, %.3f um clear of the M5 straps" [$inst getName] \
+    $pin_left $pin_right $nearest]
+}
+
 # Set the halos
 set halo [expr { round($::env(MACRO_HALO) * $dbu) }]
 foreach inst $macros {
