@@ -115,26 +115,47 @@ grt: $(RESULTS)/5_1_grt.odb
 
 $(STAMPS)/grt.json: $(VARIABLES) $(RESULTS)/4_cts.odb FORCE
 	@$(STAMP) --stage grt --variables $(VARIABLES) --after $(STAMPS)/cts.json --out $@ \
-	  --files "flow/lib/route*" "flow/lib/clock_report*" flow/lib/common.tcl
+	  --files flow/lib/route_prepare.tcl flow/lib/route_report.tcl flow/lib/clock_report.tcl flow/lib/common.tcl
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.json
 	$(ORFS) do-5_1_grt
 
-# Detailed route and filler cells
+# Detailed route
 route: $(RESULTS)/5_route.odb
 
 $(STAMPS)/route.json: $(VARIABLES) $(RESULTS)/5_1_grt.odb FORCE
 	@$(STAMP) --stage route --variables $(VARIABLES) --after $(STAMPS)/grt.json --out $@
 
-$(RESULTS)/5_route.odb: $(STAMPS)/route.json
+$(RESULTS)/5_2_drt.odb: $(STAMPS)/route.json
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
+	mv $(RESULTS)/5_2_route.odb $@
+
+# Repair on the extracted route, then filler cells
+$(STAMPS)/eco.json: $(VARIABLES) $(RESULTS)/5_2_drt.odb FORCE
+	@$(STAMP) --stage route --name eco --variables $(VARIABLES) --after $(STAMPS)/route.json --out $@ \
+	  --files flow/lib/route_extract.tcl flow/lib/route_eco.tcl flow/lib/route_prepare.tcl flow/lib/common.tcl \
+	    flow/lib/clock_report.tcl
+
+# Each step runs in a session of its own, because extraction drops the router's patches from the database.
+$(RESULTS)/5_route.odb: $(STAMPS)/eco.json
+	rm -f $(RESULTS)/5_2_route.odb
+	$(call route_step,route_extract,5_2_drt_extract,EXTRACT_STAGE=5_2_drt)
+	$(call route_step,route_eco,5_2_eco)
+	$(call route_step,route_extract,5_2_route_extract,EXTRACT_STAGE=5_2_route)
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Run a routed-block script and fail unless it reached its end
+define route_step
+$(ORFS) NUM_CORES=$(ROUTE_CORES) $(3) run RUN_SCRIPT=$(CURDIR)/flow/lib/$(1).tcl RUN_LOG_NAME_STEM=$(2) > /dev/null
+@grep -q "^$(subst _, ,$(1)): done" $(LOGS)/$(2).log || { echo "$(1): did not finish, see $(LOGS)/$(2).log"; exit 1; }
+@grep "^$(subst _, ,$(1)): " $(LOGS)/$(2).log
+endef
 
 # Final report, netlist and GDS
 final: $(RESULTS)/6_final.gds
 
 $(STAMPS)/final.json: $(VARIABLES) $(RESULTS)/5_route.odb FORCE
-	@$(STAMP) --stage final --variables $(VARIABLES) --after $(STAMPS)/route.json --out $@
+	@$(STAMP) --stage final --variables $(VARIABLES) --after $(STAMPS)/eco.json --out $@
 
 $(RESULTS)/6_final.gds: $(STAMPS)/final.json
 	$(ORFS) do-finish

@@ -24,8 +24,6 @@ export MACRO_PLACEMENT_TCL = $(FLOORPLAN_HOME)/floorplan.tcl
 export HINT_MACRO = fakeram7_256x34
 export DATA_MACRO = fakeram7_64x256
 export MACRO_HALO = 1.08
-# At 10 um, hint ways 1 and 5 had their pin edge 42 nm from an M5 supply strap, and detailed routing found no way
-# into their pins (DRT-0255). At 10.8 um every macro pin edge clears the M5 straps by more than MACRO_PIN_STRAP_CLEARANCE.
 export HINT_CHANNEL_WIDTH = 10.8
 export HINT_WEST_GAP = 14
 export HINT_ROW_GAP = 5.4
@@ -39,13 +37,13 @@ export TAP_DISTANCE = 25
 export TAPCELL_TCL = $(FLOW_LIBRARY)/floorplan_taps.tcl
 
 # Power grid
-# The M5 straps are set here, because the macro placement checks that no macro pin edge lies next to one.
+# The M5 straps are set here, because the macros are placed clear of them.
 export PDN_TCL = $(FLOORPLAN_HOME)/pdn.tcl
 export PDN_M5_WIDTH = 0.12
 export PDN_M5_SPACING = 0.072
 export PDN_M5_PITCH = 5.4
 export PDN_M5_OFFSET = 0.3
-export MACRO_PIN_STRAP_CLEARANCE = 0.5
+export MACRO_PIN_STRAP_CLEARANCE = 1.4
 
 # Pins
 export PRE_IO_PLACEMENT_TCL = $(FLOORPLAN_HOME)/io.tcl

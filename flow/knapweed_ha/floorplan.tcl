@@ -42,6 +42,65 @@ proc place_fixed { inst x y orientation } {
     [[$inst getMaster] getName] $x $y $orientation]
 }
 
+# Keep macro pin edges clear of the M5 supply straps
+# The router reaches the M4 macro pins along M4 and from M5. With a strap pair 0.04 or 0.85 um from the pin edge of
+# hint ways 1 and 5, detailed routing found no path into them (DRT-0255); 1.5 um beside the data macros routed.
+# Strap pairs start at core left + offset + k * pitch, as pdngen lays them.
+set ::strap_left [expr { $core_left + $::env(PDN_M5_OFFSET) - $::env(PDN_M5_WIDTH) / 2.0 }]
+set ::strap_span [expr { 2 * $::env(PDN_M5_WIDTH) + $::env(PDN_M5_SPACING) }]
+
+proc strap_gap { left right } {
+  set pitch $::env(PDN_M5_PITCH)
+  set first [expr { int(floor(($left - $::strap_left - $::strap_span) / $pitch)) - 1 }]
+  set last [expr { int(ceil(($right - $::strap_left) / $pitch)) + 1 }]
+  set nearest {}
+  for { set k $first } { $k <= $last } { incr k } {
+    set start [expr { $::strap_left + $k * $pitch }]
+    set gap [expr { max($start - $right, $left - $start - $::strap_span) }]
+    if { $nearest eq {} || $gap < $nearest } {
+      set nearest $gap
+    }
+  }
+  return $nearest
+}
+
+proc pin_span { master x orientation } {
+  set dbu [[ord::get_db_block] getDefUnits]
+  set low {}
+  set high {}
+  foreach mterm [$master getMTerms] {
+    if { [$mterm getSigType] ne "SIGNAL" } {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if { $low eq {} || [$box xMin] < $low } {
+          set low [$box xMin]
+        }
+        if { $high eq {} || [$box xMax] > $high } {
+          set high [$box xMax]
+        }
+      }
+    }
+  }
+  if { $orientation eq "MY" } {
+    set width [$master getWidth]
+    lassign [list [expr { $width - $high }] [expr { $width - $low }]] low high
+  }
+  return [list [expr { $x + double($low) / $dbu }] [expr { $x + double($high) / $dbu }]]
+}
+
+# Step a macro by whole sites until its pin edge clears the straps
+proc clear_of_straps { master x orientation step } {
+  for { set tries 0 } { $tries < 200 } { incr tries } {
+    if { [strap_gap {*}[pin_span $master $x $orientation]] >= $::env(MACRO_PIN_STRAP_CLEARANCE) } {
+      return $x
+    }
+    set x [expr { $x + $step }]
+  }
+  utl::error FLW 925 "floorplan: no place for [$master getName] near x $x clears the M5 straps"
+}
+
 # Find the macros by master
 set hint_macros [macros_of $::env(HINT_MACRO)]
 set data_macros [macros_of $::env(DATA_MACRO)]
@@ -58,7 +117,9 @@ set data_width [expr { double([$data_master getWidth]) / $dbu }]
 set data_height [expr { double([$data_master getHeight]) / $dbu }]
 set data_y [snap [expr { $core_bottom + $::env(DATA_SOUTH_GAP) }] $core_bottom $row_height up]
 set east_x [snap [expr { $core_right - $::env(DATA_EAST_GAP) - $data_width }] $core_left $site_width down]
+set east_x [clear_of_straps $data_master $east_x R0 -$site_width]
 set west_x [snap [expr { $east_x - $::env(DATA_CHANNEL_WIDTH) - $data_width }] $core_left $site_width down]
+set west_x [clear_of_straps $data_master $west_x MY -$site_width]
 place_fixed [lindex $data_macros 0] $west_x $data_y MY
 place_fixed [lindex $data_macros 1] $east_x $data_y R0
 
@@ -77,9 +138,11 @@ set way 0
 foreach y [list $upper_y $lower_y] {
   set x $hint_x
   for { set pair 0 } { $pair < 2 } { incr pair } {
+    set x [clear_of_straps $hint_master $x MY $site_width]
     place_fixed [lindex $hint_macros $way] $x $y MY
     set channel_start [expr { $x + $hint_width }]
     set x [snap [expr { $x + $hint_width + $::env(HINT_CHANNEL_WIDTH) }] $core_left $site_width up]
+    set x [clear_of_straps $hint_master $x R0 $site_width]
     place_fixed [lindex $hint_macros [expr { $way + 1 }]] $x $y R0
     if { $y == $upper_y } {
       lappend channels [list $channel_start $x]
@@ -116,12 +179,6 @@ for { set i 0 } { $i < [llength $macros] } { incr i } {
 }
 
 # Check the pin edges against the M5 supply straps
-# The router reaches the M4 macro pins from M5 and along M4, so an M5 strap that runs along a pin edge blocks them.
-# Each strap pair starts at core left + offset + k * pitch, as pdngen lays it, and the check runs before the grid.
-set strap_left [expr { $core_left + $::env(PDN_M5_OFFSET) - $::env(PDN_M5_WIDTH) / 2.0 }]
-set strap_span [expr { 2 * $::env(PDN_M5_WIDTH) + $::env(PDN_M5_SPACING) }]
-set pitch $::env(PDN_M5_PITCH)
-set clearance $::env(MACRO_PIN_STRAP_CLEARANCE)
 foreach inst $macros {
   set pin_left {}
   set pin_right {}
@@ -139,26 +196,13 @@ foreach inst $macros {
       set pin_right $right
     }
   }
-  if { $pin_left eq {} } {
-    utl::error FLW 924 "floorplan: [$inst getName] has no signal pins"
-  }
-  set first [expr { int(floor(($pin_left - $clearance - $strap_left - $strap_span) / $pitch)) }]
-  set last [expr { int(ceil(($pin_right + $clearance - $strap_left) / $pitch)) }]
-  set nearest {}
-  for { set k $first } { $k <= $last } { incr k } {
-    set a [expr { $strap_left + $k * $pitch }]
-    set b [expr { $a + $strap_span }]
-    set gap [expr { max($a - $pin_right, $pin_left - $b) }]
-    if { $nearest eq {} || $gap < $nearest } {
-      set nearest $gap
-    }
-  }
-  if { $nearest < $clearance } {
+  set gap [strap_gap $pin_left $pin_right]
+  if { $gap < $::env(MACRO_PIN_STRAP_CLEARANCE) } {
     utl::error FLW 923 [format "floorplan: the pins of %s (x %.3f to %.3f um) lie %.3f um from an M5 strap,\
-      less than %.3f" [$inst getName] $pin_left $pin_right $nearest $clearance]
+      less than %.3f" [$inst getName] $pin_left $pin_right $gap $::env(MACRO_PIN_STRAP_CLEARANCE)]
   }
   puts [format "floorplan: %-40s pins at x %.3f to %.3f um, %.3f um clear of the M5 straps" [$inst getName] \
-    $pin_left $pin_right $nearest]
+    $pin_left $pin_right $gap]
 }
 
 # Set the halos

@@ -28,12 +28,11 @@ export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 10
 
 # Global and detailed route
-# Repair at global route is left out, because it took longer than the route itself on this block. What remains
-# after routing is mended by ECO on the routed database.
+# Repair runs on the global route's parasitics, as the flow has it, and what remains after detailed routing is
+# mended on the extracted route (route_eco.tcl).
 export GRT_LAYER_ADJUSTMENT = 0.20
 export PRE_GLOBAL_ROUTE_TCL = $(ROUTE_LIBRARY)/route_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(ROUTE_LIBRARY)/route_report.tcl
-export SKIP_INCREMENTAL_REPAIR = 1
 
 # Leave out antenna repair, since the kit's technology has no antenna rules. With overflows handed on, its
 # reroute also dropped the global routes that the parasitics estimate needs (EST-0005).
