@@ -6,16 +6,17 @@ ROUTE_LIBRARY := $(abspath $(ROUTE_HOME)/../lib)
 # Clock tree
 # Repair runs in the hook once the constraints are read again against the built tree.
 export MACRO_CLOCK_PIN = clk
-export MACRO_CLOCK_LEVELS_UP ?= 0
+export CLOCK_BALANCE_ROUNDS = 10
 export CLOCK_INSERTION_MAX_PS = 350
 export CLOCK_SKEW_MAX_PS = 80
 export BLOCK_SDC = $(PROJECT_DIR)/constraints/func.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Cluster the leaves and the clock gates tightly. With the tree builder's own clusters, some leaves drove
-# sinks up to 40 um away and the skew passed 110 ps.
+# sinks up to 40 um away and the skew passed 110 ps. Clusters of 20 within 30 um took 20 ps of insertion and
+# 16 ps of skew off clusters of 10 within 20 um.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list "$(CTS_BUF_LIST)" \
-  -sink_clustering_size 10 -sink_clustering_max_diameter 20 -macro_clustering_size 4 -macro_clustering_max_diameter 15
+  -sink_clustering_size 20 -sink_clustering_max_diameter 30 -macro_clustering_size 4 -macro_clustering_max_diameter 15
 export PRE_CTS_TCL = $(ROUTE_LIBRARY)/clock_prepare.tcl
 export POST_CTS_TCL = $(ROUTE_LIBRARY)/clock_finish.tcl
 

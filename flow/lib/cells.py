@@ -128,6 +128,8 @@ def main():
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
     parser.add_argument("--vt", nargs="+", default=["LVT", "RVT", "SLVT"], help="primary first")
     parser.add_argument("--clock-min-drive", type=float, default=4)
+    parser.add_argument("--clock-vt", default="SLVT", help="flavour of the clock buffers and clock gates")
+    parser.add_argument("--clock-gate-drive", type=float, default=4)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -136,6 +138,9 @@ def main():
             fail(f"unknown threshold flavour {vt}")
     primary = VT_TAGS[args.vt[0]]
     tags = [VT_TAGS[vt] for vt in args.vt]
+    if args.clock_vt not in args.vt:
+        fail(f"clock flavour {args.clock_vt} is not among {' '.join(args.vt)}")
+    clock_tag = VT_TAGS[args.clock_vt]
 
     # Read the kit's Liberty at SS and the cell LEFs
     settings = platform_settings(os.path.join(args.platform, "config.mk"))
@@ -187,8 +192,16 @@ def main():
     dont_use = kit_barred + no_twin
 
     # Clock tree, hold fix, tie, tap and filler cells
-    clock_buffers = [cell.name for cell in buffers
-                     if not barred(cell.name, dont_use) and cell.drive >= args.clock_min_drive]
+    # The tree and its clock gates take the fastest flavour. With LVT buffers and the RVT ICGx1 from synthesis,
+    # the tree builder needed about 470 ps of insertion at SS against 350 ps allowed.
+    clock_flavour = sorted((cell for cell in used.values()
+                            if is_buffer(cell) and cell.name.endswith(f"_{clock_tag}")), key=lambda cell: cell.area)
+    clock_buffers = [cell.name for cell in clock_flavour
+                     if not barred(cell.name, dont_use) and not cell.name.startswith("HB")
+                     and cell.drive >= args.clock_min_drive]
+    clock_gate = next((cell.name for cell in used.values()
+                       if cell.gating and re.fullmatch(rf"ICGx\d+_ASAP7_75t_{clock_tag}", cell.name)
+                       and cell.drive == args.clock_gate_drive), None)
     hold_buffer = next((cell.name for cell in buffers
                         if not barred(cell.name, dont_use) and cell.name not in hold_delay), None)
 
@@ -209,7 +222,8 @@ def main():
             fillers[key] = cell
     fill_cells = [cell.name for cell in sorted(fillers.values(), key=lambda cell: (cell.width, cell.name))]
 
-    for label, found in (("clock buffer", clock_buffers), ("hold buffer", hold_buffer), ("tie high", tie_high),
+    for label, found in (("clock buffer", clock_buffers), ("clock gate", clock_gate), ("hold buffer", hold_buffer),
+                         ("tie high", tie_high),
                          ("tie low", tie_low), ("tap", taps), ("filler", fill_cells)):
         if not found:
             fail(f"no {label} cell found")
@@ -224,6 +238,8 @@ def main():
         handle.write("# Override the platform's list, which it sets after the block's settings\n")
         handle.write(f"override export DONT_USE_CELLS = {' '.join(dont_use)}\n")
         handle.write(f"export CTS_BUF_LIST = {' '.join(clock_buffers)}\n")
+        handle.write(f"export CLOCK_BUF_CELL = {clock_buffers[-1]}\n")
+        handle.write(f"export CLOCK_GATE_CELL = {clock_gate}\n")
         handle.write(f"export HOLD_BUF_CELL = {hold_buffer}\n")
         handle.write(f"export HOLD_DELAY_CELLS = {' '.join(hold_delay)}\n")
         handle.write(f"export TIEHI_CELL_AND_PORT = {tie_high[0].name} {tie_high[0].outputs[0]}\n")
@@ -232,7 +248,7 @@ def main():
         handle.write(f"export FILL_CELLS = {' '.join(fill_cells)}\n")
     os.replace(f"{target}.new", target)
     print(f"cells: {len(no_twin)} flip-flops without a scan twin barred: {' '.join(no_twin)}")
-    print(f"cells: clock tree {' '.join(clock_buffers)}")
+    print(f"cells: clock tree {' '.join(clock_buffers)}, clock gate {clock_gate}")
     print(f"cells: hold {hold_buffer}, delay cells {' '.join(hold_delay)}")
     print(f"cells: tie {tie_high[0].name} {tie_low[0].name}, tap {taps[0].name}, {len(fill_cells)} fillers")
     print(f"cells: wrote {os.path.join(args.out, 'cells.mk')}")

@@ -5,12 +5,26 @@ source $::env(PROJECT_DIR)/flow/lib/clock_report.tcl
 source $::env(PROJECT_DIR)/flow/lib/clock_macros.tcl
 source $::env(PROJECT_DIR)/flow/lib/scan_ports.tcl
 source $::env(PROJECT_DIR)/flow/lib/scan_reorder.tcl
+source $::env(PROJECT_DIR)/flow/lib/clock_balance.tcl
 
 # Hang the macro clock pins on the register tree
-hang_macro_clocks $::env(MACRO_CLOCK_PIN) $::env(MACRO_CLOCK_LEVELS_UP)
+hang_macro_clocks $::env(MACRO_CLOCK_PIN) $::env(CLOCK_BUF_CELL)
 
 # Read the constraints again, so that the port budgets count from the built tree
 set ::clock_tree_built 1
+source $::env(BLOCK_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Trim and pad the balance buffers
+# The second pass trims again where the pads lifted the earliest sinks.
+report_clock_insertion core_clk slow $::env(REPORTS_DIR)/4_cts_clock_insertion_unbalanced.txt
+foreach pass { 1 2 } {
+  trim_delay_buffers core_clk slow $::env(CLOCK_BALANCE_ROUNDS)
+  pad_early_gates core_clk slow $::env(CLOCK_BUF_CELL) $::env(CLOCK_BALANCE_ROUNDS)
+}
+
+# Read the constraints once more, since the port budgets follow the mean register arrival
 source $::env(BLOCK_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -44,9 +44,12 @@ proc clock_root { net } {
   return [list "" $gated]
 }
 
-# Hang each held macro clock pin on the nearest ungated leaf of its own clock, or levels above that leaf
-proc hang_macro_clocks { pin_name levels_up } {
+# Hang each held macro clock pin on its own buffer beside the nearest ungated leaf driver of its clock.
+# The buffer takes the leaf's input net, so the macro sees one stage as the leaf registers do. Hung on the leaf
+# itself, the macro's 25 fF clock pin and its wire slowed that leaf and its registers too.
+proc hang_macro_clocks { pin_name buffer_cell } {
   set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_cell]
   set leaves {}
   foreach net [$block getNets] {
     set driver "NULL"
@@ -66,10 +69,11 @@ proc hang_macro_clocks { pin_name levels_up } {
       continue
     }
     lassign [$driver getLocation] x y
-    lappend leaves [list $net $root $x $y]
+    lappend leaves [list $driver $root $x $y]
   }
   puts "clock macros: [llength $leaves] ungated leaf nets"
 
+  set index 0
   foreach entry $::macro_clock_pins {
     lassign $entry inst_name net_name
     set iterm [[$block findInst $inst_name] findITerm $pin_name]
@@ -78,29 +82,35 @@ proc hang_macro_clocks { pin_name levels_up } {
     set best ""
     set best_distance -1
     foreach leaf $leaves {
-      lassign $leaf net leaf_root x y
+      lassign $leaf driver leaf_root x y
       if { $leaf_root ne $root } {
         continue
       }
       set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
       if { $best_distance < 0 || $distance < $best_distance } {
-        set best $net
+        set best $leaf
         set best_distance $distance
       }
     }
     if { $best eq "" } {
       utl::error FLW 922 "clock macros: no leaf of $root for $inst_name"
     }
-    for { set level 0 } { $level < $levels_up } { incr level } {
-      foreach driver_pin [$best getITerms] {
-        if { [$driver_pin isOutputSignal] } {
-          set best [[[$driver_pin getInst] findITerm A] getNet]
-          break
-        }
-      }
-    }
-    $iterm connect $best
-    puts [format "clock macros: %s on %s, %.1f um away" $inst_name [$best getName] \
+
+    # Add the buffer beside the leaf driver
+    lassign $best driver leaf_root x y
+    set feed [[$driver findITerm A] getNet]
+    set buffer [odb::dbInst_create $block $master "clkbuf_macro_$index"]
+    set net [odb::dbNet_create $block "clknet_macro_$index"]
+    $net setSigType CLOCK
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $buffer setSourceType TIMING
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    puts [format "clock macros: %s on clkbuf_macro_%d from %s, %.1f um away" $inst_name $index [$feed getName] \
       [expr { $best_distance / double([$block getDbUnitsPerMicron]) }]]
+    incr index
   }
+  detailed_placement
 }

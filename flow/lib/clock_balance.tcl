@@ -1,0 +1,186 @@
+# Clock balance after the tree
+
+# Return the clock arrival of every register and macro clock pin, in ps, as a dictionary by pin name
+proc sink_arrivals { clock_name scene } {
+  sta::worst_slack_cmd max
+  set arrivals [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if { [$master isBlock] } {
+      set name "[$inst getName]/$::env(MACRO_CLOCK_PIN)"
+    } elseif { [string match "SDF*" [$master getName]] || [string match "DFF*" [$master getName]] } {
+      set name "[$inst getName]/CLK"
+    } else {
+      continue
+    }
+    set arrival [clock_arrival_ps [sta::find_pin $name] $clock_name $scene]
+    if { $arrival ne "" } {
+      dict set arrivals $name $arrival
+    }
+  }
+  return $arrivals
+}
+
+proc pin_arrival { name clock_name scene } {
+  return [clock_arrival_ps [sta::find_pin $name] $clock_name $scene]
+}
+
+# Collect the register and macro clock pins below a net, through buffers and clock gates
+proc sinks_below { net } {
+  set found {}
+  set nets [list $net]
+  while { [llength $nets] } {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if { [$master isBlock] || ([[$iterm getMTerm] getName] eq "CLK" && ![string match "ICG*" [$master getName]]) } {
+        lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+        continue
+      }
+      set output [$inst getFirstOutput]
+      if { $output ne "NULL" && [$output getNet] ne "NULL" } {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# Take out the balance buffers that the latest sinks sit behind, one at a time, while the earliest sink stays
+# the earliest. The tree builder balances mean arrivals by whole buffers and may overshoot by one, so the late
+# branches carry a buffer more than they need.
+proc trim_delay_buffers { clock_name scene rounds } {
+  set block [ord::get_db_block]
+  for { set round 0 } { $round < $rounds } { incr round } {
+    set arrivals [sink_arrivals $clock_name $scene]
+    set order [lsort -real -decreasing -stride 2 -index 1 $arrivals]
+    set latest [lindex $order 1]
+    set earliest [lindex $order end]
+    set best ""
+    set best_max $latest
+    foreach inst [$block getInsts] {
+      if { ![string match "delaybuf_*_$clock_name" [$inst getName]] } {
+        continue
+      }
+      set output_net [[$inst findITerm Y] getNet]
+      set next ""
+      foreach iterm [$output_net getITerms] {
+        if { [$iterm isInputSignal] } {
+          set next "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+          break
+        }
+      }
+      set next_arrival [pin_arrival $next $clock_name $scene]
+      set own_arrival [pin_arrival "[$inst getName]/A" $clock_name $scene]
+      if { $next_arrival eq "" || $own_arrival eq "" } {
+        continue
+      }
+      set step [expr { $next_arrival - $own_arrival }]
+      set below {}
+      foreach pin [sinks_below $output_net] {
+        if { [dict exists $arrivals $pin] } {
+          dict set below $pin [dict get $arrivals $pin]
+        }
+      }
+      if { [dict size $below] == 0 } {
+        continue
+      }
+      if { [tcl::mathfunc::min {*}[dict values $below]] - $step < $earliest } {
+        continue
+      }
+      set rest_max $earliest
+      foreach { pin arrival } $order {
+        if { ![dict exists $below $pin] } {
+          set rest_max $arrival
+          break
+        }
+      }
+      set new_max [expr { max($rest_max, [tcl::mathfunc::max {*}[dict values $below]] - $step) }]
+      if { $new_max < $best_max - 0.5 } {
+        set best $inst
+        set best_max $new_max
+      }
+    }
+    if { $best eq "" } {
+      puts [format "clock balance: latest %.1f ps, earliest %.1f ps, no balance buffer left to take out" $latest $earliest]
+      return
+    }
+    puts [format "clock balance: latest %.1f ps, earliest %.1f ps, taking out %s for %.1f ps" \
+      $latest $earliest [$best getName] $best_max]
+    set input_net [[$best findITerm A] getNet]
+    set output_net [[$best findITerm Y] getNet]
+    foreach iterm [$output_net getITerms] {
+      if { [$iterm getInst] ne $best } {
+        $iterm disconnect
+        $iterm connect $input_net
+      }
+    }
+    odb::dbInst_destroy $best
+    odb::dbNet_destroy $output_net
+    estimate_parasitics -placement
+  }
+}
+
+# Put a buffer in front of the clock gate of the earliest register, while the gate's latest register stays
+# under the latest sink. Some gated branches end a balance buffer short.
+proc pad_early_gates { clock_name scene buffer_cell rounds } {
+  set block [ord::get_db_block]
+  set step 22.0
+  for { set round 0 } { $round < $rounds } { incr round } {
+    set arrivals [sink_arrivals $clock_name $scene]
+    set order [lsort -real -stride 2 -index 1 $arrivals]
+    set earliest_pin [lindex $order 0]
+    set earliest [lindex $order 1]
+    set latest [lindex $order end]
+    set gate ""
+    foreach inst [$block getInsts] {
+      if { ![string match "ICG*" [[$inst getMaster] getName]] } {
+        continue
+      }
+      set below [sinks_below [[$inst findITerm GCLK] getNet]]
+      if { [lsearch -exact $below $earliest_pin] >= 0 } {
+        set gate $inst
+        break
+      }
+    }
+    if { $gate eq "" } {
+      puts [format "clock balance: earliest %s at %.1f ps is behind no clock gate" $earliest_pin $earliest]
+      break
+    }
+    set high $earliest
+    foreach pin $below {
+      if { [dict exists $arrivals $pin] } {
+        set high [expr { max($high, [dict get $arrivals $pin]) }]
+      }
+    }
+    if { $high + $step > $latest } {
+      puts [format "clock balance: earliest %.1f ps behind %s, whose latest register at %.1f ps leaves no room" \
+        $earliest [$gate getName] $high]
+      break
+    }
+
+    # Add the buffer at the gate
+    set index 0
+    while { [$block findInst "clkpad_$index"] ne "NULL" } {
+      incr index
+    }
+    set before [pin_arrival "[$gate getName]/CLK" $clock_name $scene]
+    set dbu [expr { double([$block getDbUnitsPerMicron]) }]
+    lassign [$gate getLocation] x y
+    insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins "[$gate getName]/CLK"] \
+      -location [list [expr { $x / $dbu }] [expr { $y / $dbu }]] \
+      -buffer_name "clkpad_$index" -net_name "clknet_pad_$index"
+    [[$gate findITerm CLK] getNet] setSigType CLOCK
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set step [expr { max(10.0, [pin_arrival "[$gate getName]/CLK" $clock_name $scene] - $before) }]
+    puts [format "clock balance: earliest %.1f ps, latest %.1f ps, buffer before %s adds %.1f ps" \
+      $earliest $latest [$gate getName] $step]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
