@@ -101,6 +101,48 @@ proc clear_of_straps { master x orientation step } {
   utl::error FLW 925 "floorplan: no place for [$master getName] near x $x clears the M5 straps"
 }
 
+# Put macro pins on the routing tracks
+# The router warned (DRT-0419) that no track passes through the centre of any hint macro pin, and it failed to
+# reach some of them (DRT-0255). A macro steps up by whole rows until every signal pin centre lies on a track of
+# the pin's layer in its preferred direction.
+proc pins_on_tracks { master y } {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  foreach mterm [$master getMTerms] {
+    if { [$mterm getSigType] ne "SIGNAL" } {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if { [$layer getDirection] ne "HORIZONTAL" } {
+          continue
+        }
+        set grid [$block findTrackGrid $layer]
+        if { $grid eq "NULL" } {
+          utl::error FLW 926 "floorplan: no tracks on [$layer getName]"
+        }
+        lassign [$grid getGridPatternY 0] origin count step
+        set centre [expr { round($y * $dbu) + ([$box yMin] + [$box yMax]) / 2 }]
+        if { ($centre - $origin) % $step != 0 } {
+          return 0
+        }
+      }
+    }
+  }
+  return 1
+}
+
+proc onto_tracks { master y row_height } {
+  for { set rows 0 } { $rows < 100 } { incr rows } {
+    set shifted [expr { $y + $rows * $row_height }]
+    if { [pins_on_tracks $master $shifted] } {
+      return $shifted
+    }
+  }
+  utl::error FLW 927 "floorplan: no row near y $y puts the pins of [$master getName] on tracks"
+}
+
 # Find the macros by master
 set hint_macros [macros_of $::env(HINT_MACRO)]
 set data_macros [macros_of $::env(DATA_MACRO)]
@@ -116,6 +158,7 @@ set data_master [[lindex $data_macros 0] getMaster]
 set data_width [expr { double([$data_master getWidth]) / $dbu }]
 set data_height [expr { double([$data_master getHeight]) / $dbu }]
 set data_y [snap [expr { $core_bottom + $::env(DATA_SOUTH_GAP) }] $core_bottom $row_height up]
+set data_y [onto_tracks $data_master $data_y $row_height]
 set east_x [snap [expr { $core_right - $::env(DATA_EAST_GAP) - $data_width }] $core_left $site_width down]
 set east_x [clear_of_straps $data_master $east_x R0 -$site_width]
 set west_x [snap [expr { $east_x - $::env(DATA_CHANNEL_WIDTH) - $data_width }] $core_left $site_width down]
@@ -131,7 +174,9 @@ set hint_master [[lindex $hint_macros 0] getMaster]
 set hint_width [expr { double([$hint_master getWidth]) / $dbu }]
 set hint_height [expr { double([$hint_master getHeight]) / $dbu }]
 set lower_y [snap [expr { $data_y + $data_height + $::env(DATA_HINT_CLEARANCE) }] $core_bottom $row_height up]
+set lower_y [onto_tracks $hint_master $lower_y $row_height]
 set upper_y [snap [expr { $lower_y + $hint_height + $::env(HINT_ROW_GAP) }] $core_bottom $row_height up]
+set upper_y [onto_tracks $hint_master $upper_y $row_height]
 set hint_x [snap [expr { $core_left + $::env(HINT_WEST_GAP) }] $core_left $site_width up]
 set channels {}
 set way 0
