@@ -61,7 +61,16 @@ the standard-cell area in um2. A dash means that the stage was not reached.
      - 11
      - \-
      - 11,042 after the tree (first pass)
+   * - 006 first routed pass
+     - df93d40, 37aabf6
+     - detailed route, not finished
+     - -37.0 after placement; +8.2 after the tree; +5.2 at global route
+     - not recorded
+     - -18.8 at FF at global route
+     - 0
+     - 36,355 after the first detailed route pass
+     - 10,504 at global route
 
 Records: 001-trial-synthesis.rst, 002-floorplan-layouts.rst, 003-trial-placement.rst,
 004-placement-after-ready-fix.rst,
-005-scan-and-clock-tree.rst.
+005-scan-and-clock-tree.rst, 006-first-routed-pass.rst.

@@ -12,30 +12,31 @@ mesh-stop blocks are meant to take over: a small Tcl library driven by make, on 
 The picture is the placed database of commit df93d40, written by `make layout-picture`. Hint macros stand on the west
 side in two rows of two facing pairs, the data macros in the south-east as a facing pair.
 
-The block is not signed off. It has been taken through scan stitching, clock tree synthesis and hold repair, but
-global routing still ends with 11 overflows beside the east data macro, so there is no routed database, GDS or
+The block is not signed off. A clean checkout of 37aabf6 has been taken through `make signoff` as far as the clock
+tree and global routing, which now end with the clock targets met on placement parasitics and no routing overflow.
+Detailed routing was still running when these figures were written, so there is no routed database, GDS or whole
 sign-off run yet.
 
 ## Targets and results
 
-Figures are from the run record "005 Scan chains and clock tree" in `runs/`, at SS (0.63 V, 100 C) with 5% OCV, 35 ps
-setup and 8 ps hold uncertainty. The flow of that run is commit d00f670 through the clock tree stage; the global route
-settings came in the commits after it. Bench, coverage and mutant figures are from `make ci` on a clean checkout of
-d00f670.
+Figures are from the run record "006 First routed pass" in `runs/`, at SS (0.63 V, 100 C) with 5% OCV, 35 ps setup
+and 8 ps hold uncertainty, from `make signoff` on a clean checkout of 37aabf6 (6 threads, 8 for detailed routing).
+Bench, coverage and mutant figures are from `make ci` on a clean checkout of d00f670; no RTL, bench or design.json
+file has changed since.
 
 | Target | Limit | Result | State |
 |---|---|---|---|
-| Core clock, setup after the clock tree | 1.25 ns | WNS -4.9 ps at SS (placement estimate, after repair) | open |
-| Hold after the clock tree | 8 ps uncertainty | WNS +18.5 ps at SS, +6.3 ps at FF | met before routing |
-| Clock insertion delay, with macro clock pins | 350 ps | 470.9 ps | missed |
-| Clock skew, with macro clock pins | 80 ps | 143.6 ps (134.5 ps over registers alone) | missed |
-| Size | about 50,000 cells as placed | 67,244 synthesized, about 72,700 placed before the tree | open, see below |
+| Core clock, setup | 1.25 ns | WNS -37.0 ps after placement, +8.2 ps after the tree, +5.2 ps at global route (estimated parasitics) | open until routed |
+| Hold | 8 ps uncertainty | WNS +28.3 ps at SS and +2.1 ps at FF after the tree; +15.2 ps at SS and -18.8 ps at FF at global route | open until routed |
+| Clock insertion delay, with macro clock pins | 350 ps | 344.2 ps after the tree, 384.5 ps at global route | met on placement parasitics only |
+| Clock skew, with macro clock pins | 80 ps | 65.1 ps after the tree (52.7 ps over registers), 97.5 ps at global route (77.1 ps) | met on placement parasitics only |
+| Size | about 50,000 cells as placed | 67,246 synthesized, 78,030 standard cells at global route (taps left out) | open, see below |
 | Tracker depth | 32 to 48 | 32 | the legal depth nearest the cell target |
-| Starting utilization | 53% | 53.0% | met |
+| Starting utilization | 53% | 53.2% on the frozen outline | met |
 | Outline | 1.4 times taller than wide | die 145.584 x 203.040 um, core 143.424 x 200.880 um (28,811 um2), 1.401 | met, fixed at RTL freeze |
-| SLVT share | at most 35% of cells | 14.2% at synthesis, 11.2% placed | met |
-| Scan | 16 chains of at most 1,000 flops, one for `pclk` | 16 chains, longest 677, `pclk` chain 62 | met; shift simulation passes on the placed netlist |
-| Routing | no overflow, clean DRC | 11 global route overflows | open |
+| SLVT share | at most 35% of cells | 16.7% at synthesis, 10.8% at global route | met |
+| Scan | 16 chains of at most 1,000 flops, one for `pclk` | 16 chains, longest 677, `pclk` chain 62 | met on the placed block |
+| Routing | no overflow, clean DRC | no global route overflow; detailed route not finished | open |
 | Static IR drop | 3% per rail | not measured | needs the routed block |
 | cycles per line | at most 2.0 | 2.0 | met |
 | cycles per request, peak | at most 1.0 | 1.0 | met |
@@ -46,7 +47,8 @@ d00f670.
 
 The size is about 1.35 times the plan's target at the smallest legal depth. Each tracker entry costs about 1,250
 cells, and the part that does not scale with depth is about 29,000 cells, so no legal depth reaches 50,000. The depth
-trials are in the run record "001 Trial synthesis and tracker depth".
+trials are in the run record "001 Trial synthesis and tracker depth". At global route, 9,344 of the cells are hold buffers
+(named `hold*`).
 
 The block is flat, so flat timing across a hierarchy does not apply to it.
 
@@ -60,21 +62,18 @@ change needs a reason from a report, a review or a failing test.
 
 Each miss stands in `signoff/pending` with its figure.
 
-- Global routing keeps 11 overflows in two cells at the top edge of the east data macro, where the M5 and M7 tracks
-  end at the macro's obstruction. The flow hands them to the detailed router. Global route parasitics then read
-  -692 ps of setup at the hint macro inputs, and a trial detailed route stopped on a hold buffer's net into `ce_in`
-  of hint way 1 that it could not route (DRT-0255).
-- The clock tree misses both its targets. The tree builder puts the 71 clock gates on a tree of their own and delays
-  the register tree by four BUFx24 to match it; the register tree is seven levels deep below them. Shallower trees
-  (SLVT clock buffers, larger leaf clusters) or an own trunk are the next step. The trials are in run record 005.
-- Hold repair after the tree inserted 9,152 BUFx2 cells (4.1% of the area), mostly for SRAM inputs and for data
-  paths between gated and ungated branches. They crowd the data macro's channel, where the overflows are.
-- Freeing the HB delay cells for hold repair had side effects. Port buffering took HB3xp67 for 1,737 port buffers
-  (placement WNS -40.9 ps against -7.3 ps), synthesis used HB1xp67 as buffers, and hold repair still chose BUFx2.
-  Commit 237f533 names the port buffer cell and keeps the delay cells out of synthesis; it has been taken through
-  placement in CI only, not through the clock tree.
-- Not run: detailed route, fill, GDS, the whole sign-off in both modes, `make signoff` end to end, IR drop, the
-  insertion and skew check on the routed block, the hand-off views and the ECO stage.
+- Detailed routing is slow. Its first pass left 36,355 violations, most of them end-of-line keep-outs, spacing and
+  shorts on M2 and M3, while M7 carried almost no wire (1,076 um). Each pass took 20 to 30 minutes with 8 threads.
+  Higher global route adjustments on M2 and M3 are the next thing to try, judged at global route.
+- The repair stage on the extracted route (`route_eco.tcl`) has been run only up to its incremental global route,
+  on a globally routed database; its detailed route has not run.
+- The clock balance holds on placement parasitics only. Global route parasitics put insertion at 384.5 ps and skew
+  at 97.5 ps. The balance step needs to run again on routed parasitics, or to leave margin.
+- Hold at FF reads -18.8 ps at global route, where repair added only 12 hold buffers.
+- The sign-off's record check compares with `runs/signoff.csv`, which has to be written by a whole run with
+  `--record` and committed. `make signoff` runs without it, so its first run will fail that check.
+- Not run: detailed route to the end, fill, GDS, the whole sign-off in both modes, IR drop, the insertion and skew
+  check on the routed block, the scan shift on the final netlist and the hand-off views.
 
 Known weaknesses:
 - One mutant survives (a tracker entry's hint bit stuck at 1). The bit is loaded at allocation and overwritten in
@@ -83,8 +82,11 @@ Known weaknesses:
 - Branch `ha_hint.sv` line 176 (the invalidation of duplicate hint ways from the second write slot) is not covered.
 - RTL assertions guarded only by the reset can fire at the first edge from a random start, before the reset
   synchronizer has settled (`reset_start` with Verilator seeds 5 and 6). The configured runs pass.
-- Setup at the clock stage rests on placement parasitics. Repair at global route is switched off, so the routed
-  block will need the ECO stage.
+- The clock balance after the tree (`clock_balance.tcl`) is tuned on placement parasitics and finds the tree
+  builder's balance buffers by their `delaybuf_*` names. Global route parasitics add about 40 ps to the latest
+  arrival and 30 ps to the skew.
+- The bar of 1.4 um between macro pin edges and M5 straps rests on no failure: the detailed route failures that
+  first pointed at the straps came from pins off the M4 tracks.
 
 ## Using it
 
@@ -108,7 +110,7 @@ clone of d00f670, most of it in the mutant check.
 | `make sim` | builds the testbench with Verilator and runs every run of design.json |
 | `make fourstate` | short Icarus run: no control output unknown after reset |
 | `make model` | generates, compiles and checks both Murphi models (outside CI, about four minutes) |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | flow stages; each reruns only when its inputs' content changed |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | flow stages; each reruns only when its inputs' content changed. `route` runs the detailed route (8 threads), then extracts it and repairs setup, hold and slew on the extracted parasitics in a session of its own (`route_extract.tcl`, `route_eco.tcl`) before the fill cells |
 | `make ci-flow` | placement gate: unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies |
 | `make signoff-early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains and routing layers |
