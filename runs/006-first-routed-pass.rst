@@ -1,9 +1,10 @@
 006 First routed pass
 =====================
 
-This run took the frozen RTL of df93d40 through detailed routing, repair on the extracted route, fill and GDS, and
-then through the whole sign-off in both modes. Slacks are at SS with 5% OCV and 35 ps setup uncertainty unless a
-line says FF. Detailed routing and the repair stage used 8 threads, the other stages 6.
+This run took the frozen RTL of df93d40 through detailed routing and into the repair on the extracted route, with
+``make signoff`` on a clean checkout of 37aabf6. It was stopped in the repair stage's detailed route, so fill, GDS
+and the sign-off did not run. Slacks are at SS with 5% OCV and 35 ps setup uncertainty unless a line says FF.
+Detailed routing and the repair stage used 8 threads, the other stages 6.
 
 Pin access at the hint macros
 -----------------------------
@@ -97,8 +98,9 @@ In this run the tree gave, at SS:
      - 97.5
      - 77.1
 
-Global route parasitics add about 40 ps to the latest arrival and 30 ps to the skew, so the balance that is tuned
-on placement parasitics does not hold once the clock wires are routed.
+Global route parasitics add about 40 ps to the latest arrival and 30 ps to the skew, and the extracted detailed
+route about 13 ps and 20 ps (356.9 ps and 85.6 ps), so the balance that is tuned on placement parasitics does not
+hold once the clock wires are routed.
 
 Hold repair after the tree reported 8,101 inserted buffers (RSZ-0032), against 8,898 in the run of 0282f46 with the
 tree of run 005. At global route the database holds 9,344 cells named ``hold*``.
@@ -131,9 +133,51 @@ first pass took 22 minutes and left 36,355 violations:
     Short                0   3778    188   1409     28    502     55    259      0     51      0     28
     eolKeepOut           0  10329      0   2367      0   1319      0    159      0     24      0      3
 
-Most violations are on M2 and M3, and M7 carried only 1,076 um of the 776,474 um of wire. The second pass ran at
-about the same pace (60% after 17 minutes). Global route adjustments above 20% on M2 and M3 would move wire up
-before the detailed router sees it; that is the next trial, judged at global route.
+Most violations are on M2 and M3, and M7 carried only 1,076 um of the 776,474 um of wire. The second pass took
+about 25 minutes and left 7,927 violations, the third 6,508, the fourth 459. The route ended with no violation after
+1 hour 52 minutes (33 GB peak).
+
+Extracted, the detailed route read (``route_extract.tcl``, both corners from one SPEF)::
+
+    route extract: 5_2_drt corner slow setup WNS -54.6 ps, hold WNS 3.5 ps
+    route extract: 5_2_drt corner fast setup WNS 145.8 ps, hold WNS -25.0 ps
+
+and the tree 356.9 ps of insertion and 85.6 ps of skew with the macro clock pins (82.1 ps over registers alone),
+nearer the targets than the global route estimate (384.5 and 97.5 ps).
+
+A global route trial on the tree-built database of this run (4 threads, no repair) moved wire off M2 and M3 with
+adjustments of 50% on M2, 40% on M3 and 15% above, for 4.6% more wire and still no overflow. M7 stayed nearly empty
+in both, so the vertical demand goes to M3 and M5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route demand
+     - 20% on every layer (this run)
+     - 50% M2, 40% M3, 15% above
+   * - M2
+     - 277,789
+     - 202,589
+   * - M3
+     - 459,397
+     - 382,536
+   * - M4
+     - 194,325
+     - 273,826
+   * - M5
+     - 258,696
+     - 351,597
+   * - M6
+     - 118,709
+     - 154,767
+   * - M7
+     - 1,865
+     - 3,223
+   * - Wire (um)
+     - 911,399
+     - 953,452
+
+The trial has not been taken through detailed routing, so its effect on the router's time is not known.
 
 Repair on the extracted route
 -----------------------------
@@ -141,15 +185,22 @@ Repair on the extracted route
 ``route_extract.tcl`` extracts the detailed route in a session that writes no database, since extraction drops the
 router's patches. ``route_eco.tcl`` then reads that SPEF at each corner, routes globally again, repairs slew, setup
 and hold, legalizes, takes the wires off every net whose pins changed or whose cells moved, routes those nets
-globally and in detail, and writes the database that the fill step reads. Its steps up to the incremental global
-route were tried on the globally routed database of fdd863e (placement estimate instead of a SPEF, no detailed
-route): repair_design inserted 200 buffers on 122 nets, and 851 cells were new, resized or moved. The stage has not
-run on a detailed route.
+globally and in detail, and writes the database that the fill step reads. In this run it inserted 32 buffers on 39
+nets with slew misses, resized 134 cells for setup and inserted 489 hold buffers, which ended at +5.3 ps of setup and
++10.0 ps of hold (the margins) on the extracted parasitics of the unchanged nets. 2,918 cells were new, resized or
+moved, and the wires came off 4,439 nets for the incremental route.
+
+Its detailed route did not stay local. After 4 minutes of pin access, the router's first pass again walked every
+worker of the die, at the pace of the first route (30% after about 9 minutes, 5,050 violations). The run was
+stopped there for the hand-off of this record, so the repaired block has not been routed to the end. The stage
+restarts from the saved detailed route (``5_2_drt.odb``), since its inputs have not changed. Limiting its detailed
+route to the touched nets, or leaving the stage out where the extracted route is within a few picoseconds, is the
+next decision.
 
 Not run
 -------
 
-The detailed route to its end, the repair stage, fill, GDS, the whole sign-off in both modes, IR drop, the scan
+The repair stage's detailed route to its end, fill, GDS, the whole sign-off in both modes, IR drop, the scan
 shift on the final netlist, the insertion and skew check on the routed block and the hand-off views. ``make ci`` was
 not run on 37aabf6. On its placed database, ``make ci-check``, ``signoff run --early`` (PARTIAL, 4 of 4 passed, the
 lock not applicable outside the project folder) and the floorplan check (32 of 32) passed.

@@ -63,12 +63,12 @@ the standard-cell area in um2. A dash means that the stage was not reached.
      - 11,042 after the tree (first pass)
    * - 006 first routed pass
      - df93d40, 37aabf6
-     - detailed route, not finished
-     - -37.0 after placement; +8.2 after the tree; +5.2 at global route
+     - detailed route; repair stage stopped in its route
+     - -37.0 after placement; +8.2 after the tree; +5.2 at global route; -54.6 extracted
      - not recorded
-     - -18.8 at FF at global route
+     - -25.0 at FF extracted
      - 0
-     - 36,355 after the first detailed route pass
+     - 0 at the end of detailed routing
      - 10,504 at global route
 
 Records: 001-trial-synthesis.rst, 002-floorplan-layouts.rst, 003-trial-placement.rst,

@@ -12,10 +12,9 @@ mesh-stop blocks are meant to take over: a small Tcl library driven by make, on 
 The picture is the placed database of commit df93d40, written by `make layout-picture`. Hint macros stand on the west
 side in two rows of two facing pairs, the data macros in the south-east as a facing pair.
 
-The block is not signed off. A clean checkout of 37aabf6 has been taken through `make signoff` as far as the clock
-tree and global routing, which now end with the clock targets met on placement parasitics and no routing overflow.
-Detailed routing was still running when these figures were written, so there is no routed database, GDS or whole
-sign-off run yet.
+The block is not signed off. A clean checkout of 37aabf6 has been taken through `make signoff` to a detailed route
+with no violation. Its repair on the extracted route was still routing when these figures were written, so there is
+no final database, GDS or whole sign-off run yet.
 
 ## Targets and results
 
@@ -26,17 +25,17 @@ file has changed since.
 
 | Target | Limit | Result | State |
 |---|---|---|---|
-| Core clock, setup | 1.25 ns | WNS -37.0 ps after placement, +8.2 ps after the tree, +5.2 ps at global route (estimated parasitics) | open until routed |
-| Hold | 8 ps uncertainty | WNS +28.3 ps at SS and +2.1 ps at FF after the tree; +15.2 ps at SS and -18.8 ps at FF at global route | open until routed |
-| Clock insertion delay, with macro clock pins | 350 ps | 344.2 ps after the tree, 384.5 ps at global route | met on placement parasitics only |
-| Clock skew, with macro clock pins | 80 ps | 65.1 ps after the tree (52.7 ps over registers), 97.5 ps at global route (77.1 ps) | met on placement parasitics only |
+| Core clock, setup | 1.25 ns | WNS -37.0 ps after placement, +8.2 ps after the tree, +5.2 ps at global route, -54.6 ps on the extracted detailed route before its repair | open |
+| Hold | 8 ps uncertainty | WNS +2.1 ps at FF after the tree, -18.8 ps at FF at global route, -25.0 ps at FF on the extracted detailed route before its repair | open |
+| Clock insertion delay, with macro clock pins | 350 ps | 344.2 ps after the tree, 356.9 ps on the extracted detailed route | missed by 6.9 ps |
+| Clock skew, with macro clock pins | 80 ps | 65.1 ps after the tree (52.7 ps over registers), 85.6 ps on the extracted detailed route (82.1 ps) | missed by 5.6 ps |
 | Size | about 50,000 cells as placed | 67,246 synthesized, 78,030 standard cells at global route (taps left out) | open, see below |
 | Tracker depth | 32 to 48 | 32 | the legal depth nearest the cell target |
 | Starting utilization | 53% | 53.2% on the frozen outline | met |
 | Outline | 1.4 times taller than wide | die 145.584 x 203.040 um, core 143.424 x 200.880 um (28,811 um2), 1.401 | met, fixed at RTL freeze |
 | SLVT share | at most 35% of cells | 16.7% at synthesis, 10.8% at global route | met |
 | Scan | 16 chains of at most 1,000 flops, one for `pclk` | 16 chains, longest 677, `pclk` chain 62 | met on the placed block |
-| Routing | no overflow, clean DRC | no global route overflow; detailed route not finished | open |
+| Routing | no overflow, clean DRC | no global route overflow; detailed route with no router violation before the repair stage | open, no DRC deck run |
 | Static IR drop | 3% per rail | not measured | needs the routed block |
 | cycles per line | at most 2.0 | 2.0 | met |
 | cycles per request, peak | at most 1.0 | 1.0 | met |
@@ -62,17 +61,17 @@ change needs a reason from a report, a review or a failing test.
 
 Each miss stands in `signoff/pending` with its figure.
 
-- Detailed routing is slow. Its first pass left 36,355 violations, most of them end-of-line keep-outs, spacing and
-  shorts on M2 and M3, while M7 carried almost no wire (1,076 um). Each pass took 20 to 30 minutes with 8 threads.
-  Higher global route adjustments on M2 and M3 are the next thing to try, judged at global route.
-- The repair stage on the extracted route (`route_eco.tcl`) has been run only up to its incremental global route,
-  on a globally routed database; its detailed route has not run.
-- The clock balance holds on placement parasitics only. Global route parasitics put insertion at 384.5 ps and skew
-  at 97.5 ps. The balance step needs to run again on routed parasitics, or to leave margin.
-- Hold at FF reads -18.8 ps at global route, where repair added only 12 hold buffers.
+- Detailed routing takes 1 hour 52 minutes with 8 threads. Its first pass left 36,355 violations, most of them on
+  M2 and M3, while M7 carried almost no wire. A global route trial with 50% on M2 and 40% on M3 moved wire up with
+  no overflow; it has not been routed in detail.
+- The repair stage on the extracted route (`route_eco.tcl`) repairs as intended (+5.3 ps setup, +10.0 ps hold on
+  the extracted parasitics), but its detailed route walks the whole die again at the pace of the first route. It
+  was stopped before its end, so fill, GDS and the final database have not been made.
+- The clock balance is tuned on placement parasitics. The extracted route puts insertion at 356.9 ps and skew at
+  85.6 ps; the balance step needs to run on routed parasitics, or to leave margin.
 - The sign-off's record check compares with `runs/signoff.csv`, which has to be written by a whole run with
   `--record` and committed. `make signoff` runs without it, so its first run will fail that check.
-- Not run: detailed route to the end, fill, GDS, the whole sign-off in both modes, IR drop, the insertion and skew
+- Not run: the repair stage's detailed route to its end, fill, GDS, the whole sign-off in both modes, IR drop, the insertion and skew
   check on the routed block, the scan shift on the final netlist and the hand-off views.
 
 Known weaknesses:
@@ -83,8 +82,8 @@ Known weaknesses:
 - RTL assertions guarded only by the reset can fire at the first edge from a random start, before the reset
   synchronizer has settled (`reset_start` with Verilator seeds 5 and 6). The configured runs pass.
 - The clock balance after the tree (`clock_balance.tcl`) is tuned on placement parasitics and finds the tree
-  builder's balance buffers by their `delaybuf_*` names. Global route parasitics add about 40 ps to the latest
-  arrival and 30 ps to the skew.
+  builder's balance buffers by their `delaybuf_*` names. The extracted route adds about 13 ps to the latest arrival
+  and 20 ps to the skew.
 - The bar of 1.4 um between macro pin edges and M5 straps rests on no failure: the detailed route failures that
   first pointed at the straps came from pins off the M4 tracks.
 
