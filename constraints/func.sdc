@@ -73,12 +73,25 @@ set_output_delay {*}$apb -max 4000 $apb_out
 set_output_delay {*}$apb -min 0 $apb_out
 
 # Scan and test pins, west edge
-# The pclk chain's ports are timed against core_clk too, so the crossing bound below covers them.
-set test_in [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$core -max 625 $test_in
-set_input_delay {*}$core -min 0 $test_in
-set_output_delay {*}$core -max 625 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# The last chain holds the pclk registers alone, so its ports are timed against pclk. Timed against core_clk,
+# its input's hold path was dropped as a crossing and never repaired, and its output read as an unqualified
+# crossing from pclk.
+set core_chain_in {}
+set core_chain_out {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend core_chain_in "scan_in\[$chain\]"
+  lappend core_chain_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core -max 625 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -max 625 [get_ports $core_chain_in]
+set_input_delay {*}$core -min 0 [get_ports $core_chain_in]
+set_output_delay {*}$core -max 625 [get_ports $core_chain_out]
+set_output_delay {*}$core -min 0 [get_ports $core_chain_out]
+set_input_delay {*}$apb -max 625 [get_ports {scan_in[15]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$apb -max 625 [get_ports {scan_out[15]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[15]}]
 
 # Asynchronous resets
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]

@@ -66,4 +66,9 @@ export BUFFER_PORTS_ARGS = -buffer_cell $(HOLD_BUF_CELL)
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
+
+# Repair slew to 80% of the Liberty limit and capacitance to 90%. Repaired to the limit itself, 22 pins came
+# out of the final extraction up to 0.42 ns at SS, against 0.32 (run 007).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIBRARY)/place_finish.tcl

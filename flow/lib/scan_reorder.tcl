@@ -39,6 +39,9 @@ proc scan_chain_flops { net } {
 # Order each chain from the latest clocked flop to the earliest, in steps of a bucket, keeping the order by place
 # within a step. A shift path then never captures later than it launches, so the chains need hold repair only where
 # two flops share a step.
+# The last flop stays last, and the chain's output is not rewired. By this stage the scan_out port may hang on a
+# repair buffer that also drives functional loads: rewiring that buffer's input to a new last flop changed the
+# logic of 475 registers in run 007.
 proc scan_reorder { chain_count scene bucket_ps tail_pattern } {
   set block [ord::get_db_block]
   sta::worst_slack_cmd max
@@ -55,11 +58,15 @@ proc scan_reorder { chain_count scene bucket_ps tail_pattern } {
       utl::error FLW 916 "scan reorder: chain $chain does not end at scan_out\[$chain\]"
     }
 
-    # Rank the flops by clock arrival
+    # Rank the flops by clock arrival, all but the last
+    set tail_flop [lindex $flops end]
+    if { [regexp $tail_pattern [$tail_flop getName]] } {
+      utl::error FLW 918 "scan reorder: chain $chain ends on [$tail_flop getName]"
+    }
     set clock_name ""
     set ranked {}
     set index 0
-    foreach inst $flops {
+    foreach inst [lrange $flops 0 end-1] {
       set pin [sta::find_pin "[$inst getName]/CLK"]
       foreach clock [sta::all_clocks] {
         set arrival [clock_arrival_ps $pin [sta::get_name $clock] $scene]
@@ -77,19 +84,9 @@ proc scan_reorder { chain_count scene bucket_ps tail_pattern } {
     foreach item [lsort -integer -index 0 [lsort -integer -index 1 $ranked]] {
       lappend ordered [lindex $item 2]
     }
+    lappend ordered $tail_flop
 
-    # Keep a synchronizer's first stage off the end of the chain
-    set last [expr { [llength $ordered] - 1 }]
-    set tail $last
-    while { $tail > 0 && [regexp $tail_pattern [[lindex $ordered $tail] getName]] } {
-      incr tail -1
-    }
-    if { $tail != $last } {
-      set moved [lindex $ordered $tail]
-      set ordered [concat [lreplace $ordered $tail $tail] [list $moved]]
-    }
-
-    # Wire the new order
+    # Wire the new order up to the last flop, whose output stays on the port
     set source $head
     foreach inst $ordered {
       set scan_input [$inst findITerm SI]
@@ -97,8 +94,6 @@ proc scan_reorder { chain_count scene bucket_ps tail_pattern } {
       $scan_input connect $source
       set source [[$inst findITerm QN] getNet]
     }
-    $sink disconnect
-    $sink connect $source
     puts "scan reorder: chain $chain, [llength $ordered] flops"
   }
 }
