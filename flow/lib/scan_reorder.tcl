@@ -17,16 +17,36 @@ proc clock_arrival_ps { pin clock_name scene } {
   return $worst
 }
 
+# Find the scan input that a net reaches, directly or through plain buffers: placement repair may have buffered
+# a register's output ahead of the next register's scan input
+proc scan_next_input { net } {
+  set nets [list $net]
+  for { set depth 0 } { [llength $nets] && $depth < 20 } { incr depth } {
+    set next_nets {}
+    foreach current $nets {
+      foreach iterm [$current getITerms] {
+        if { [$iterm isOutputSignal] } {
+          continue
+        }
+        set inst [$iterm getInst]
+        if { [[$iterm getMTerm] getName] eq "SI" } {
+          return $inst
+        }
+        if { [string match "BUF*" [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL" } {
+          lappend next_nets [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $next_nets
+  }
+  return "NULL"
+}
+
 # Follow a chain from the net on its scan_in port to the flop that drives its scan_out port
 proc scan_chain_flops { net } {
   set flops {}
   while { $net ne "NULL" } {
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      if { [[$iterm getMTerm] getName] eq "SI" } {
-        set next [$iterm getInst]
-      }
-    }
+    set next [scan_next_input $net]
     if { $next eq "NULL" } {
       break
     }
@@ -34,6 +54,23 @@ proc scan_chain_flops { net } {
     set net [[$next findITerm QN] getNet]
   }
   return $flops
+}
+
+# Find the instance that drives a net, through plain buffers: repair may buffer the wire to a port buffer
+proc scan_buffered_driver { net } {
+  for { set depth 0 } { $net ne "NULL" && $depth < 20 } { incr depth } {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "NULL" || ![string match "BUF*" [[$driver getMaster] getName]] } {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return "NULL"
 }
 
 # Order each chain from the latest clocked flop to the earliest, in steps of a bucket, keeping the order by place
@@ -54,7 +91,7 @@ proc scan_reorder { chain_count scene bucket_ps tail_pattern } {
       utl::error FLW 915 "scan reorder: chain $chain has no flops"
     }
     set sink [scan_output_pin $out_port]
-    if { [$sink getNet] ne [[[lindex $flops end] findITerm QN] getNet] } {
+    if { [scan_buffered_driver [$sink getNet]] ne [lindex $flops end] } {
       utl::error FLW 916 "scan reorder: chain $chain does not end at scan_out\[$chain\]"
     }
 
