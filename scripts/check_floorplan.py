@@ -13,6 +13,8 @@ import tempfile
 CHAIN_COUNT = 16
 CHAIN_LENGTH = 1000
 PCLK_CHAINS = 1
+# The kit's maximum east-west width of M7 (rule M7.W.2), in um
+M7_MAX_WIDTH = 0.64
 
 # Knapweed-HA architecture, Ports: interface, edge and part of the edge
 INTERFACES = [
@@ -141,6 +143,7 @@ def extract(args):
     supply_layers = {}
     supply_wire_layers = {}
     signal_layers = {}
+    m7_widest = 0
     for net in block.getNets():
         kind = net.getSigType()
         if kind in ("POWER", "GROUND"):
@@ -154,6 +157,9 @@ def extract(args):
                         supply_wire_layers[layers[0]] = supply_wire_layers.get(layers[0], 0) + 1
                     for layer in layers:
                         supply_layers[layer] = supply_layers.get(layer, 0) + 1
+                    # A via's box spans its metal on both layers, so it bounds the M7 pad it leaves
+                    if "M7" in layers:
+                        m7_widest = max(m7_widest, shape.xMax() - shape.xMin())
         else:
             for swire in net.getSWires():
                 for shape in swire.getWires():
@@ -172,7 +178,7 @@ def extract(args):
                     if layer is not None:
                         signal_layers[layer.getName()] = signal_layers.get(layer.getName(), 0) + 1
     result.update(supply_layers=supply_layers, supply_wire_layers=supply_wire_layers,
-                  signal_layers=signal_layers)
+                  signal_layers=signal_layers, supply_m7_widest_um=m7_widest / dbu)
 
     # Scan: drivers through buffers, clock roots through buffers and gates
     def driver(net):
@@ -566,12 +572,14 @@ def check_layers(data, settings, checker):
     for port in data["ports"]:
         if port["type"] in ("POWER", "GROUND"):
             supply_pins[port["name"]] = sorted({pin["layer"] for pin in port["pins"]})
+    # M7 runs north-south, and the kit's deck allows M7 at most 0.64 um wide east-west (M7.W.2)
     straps = data["supply_wire_layers"]
+    m7_widest = data["supply_m7_widest_um"]
     ok = (len(supply_pins) == 2 and all(layers == ["M8", "M9"] for layers in supply_pins.values())
-          and "M7" not in straps and all(layer in straps for layer in ("M1", "M2", "M5", "M6", "M8", "M9"))
-          and "M7" in data["supply_layers"])
+          and all(layer in straps for layer in ("M1", "M2", "M5", "M6", "M7", "M8", "M9"))
+          and 0 < m7_widest <= M7_MAX_WIDTH)
     checker.report(ok, "power layers", f"supply pins {supply_pins}, straps on {' '.join(sorted(straps))}, "
-                   f"M7 in via stacks only: {'M7' not in straps and 'M7' in data['supply_layers']}")
+                   f"widest supply M7 shape {m7_widest:.3f} um (at most {M7_MAX_WIDTH})")
     checker.report(data["unconnected_supply_count"] == 0 and data["unplaced"] == 0, "supply and placement",
                    f"{data['unconnected_supply_count']} supply pins off the grid, {data['unplaced']} unplaced instances"
                    + (f": {' '.join(data['unconnected_supply'][:3])}" if data["unconnected_supply"] else ""))
