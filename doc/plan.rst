@@ -445,10 +445,14 @@ Power grid
 ----------
 
 Signals route on M1 to M7, and M8 and M9 carry power only. The grid has M1 and M2 rails along the rows, M5 and M6
-straps, and M8 and M9 straps. The M8 and M9 straps are the block's supply pins. M7 carries only the via stacks
-between M6 and M8. The macros connect on their M4 supply stripes through the M5 straps that cross them. Keep the M5
+straps, and M8 and M9 straps. The M8 and M9 straps are the block's supply pins. The architecture has M7 carry only
+the via stacks between M6 and M8. This block departs from that: M6 and M8 both run east-west with M8 over M6, so
+the stacked vias left an M7 pad as long as the core on every M6 strap, against the deck's maximum M7 width of
+0.64 um (M7.W.2, 75 markers in run 007). Narrow M7 straps (0.544 um wide, 10.8 um pitch, under the M9 straps) now
+join M6 to M8, and take about 10% of the M7 tracks. A split-cut via stack that would keep M7 to vias alone has not
+been tried. The macros connect on their M4 supply stripes through the M5 straps that cross them. Keep the M5
 pitch at 5.4 um or less, so that every hint macro (8.93 um wide) is crossed by at least one VDD and one VSS strap.
-The via arrays between M6 and M7 and between M8 and M9 need a cut pitch that the kit's deck accepts.
+The via arrays between M6 and M7, M7 and M8, and M8 and M9 need a cut pitch that the kit's deck accepts.
 
 Static IR drop must stay within 3% of the supply on each rail (VDD and VSS) at SS, which is 18.9 mV at 0.63 V. The
 analysis uses the workload's cell power and adds 1.2 mW for each hint macro and 2.5 mW for each data macro, 14.6 mW

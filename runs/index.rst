@@ -81,4 +81,14 @@ the standard-cell area in um2. A dash means that the stage was not reached.
      - 75 markers (M7.W.2) in 63 of 315 windows
      - 10,504 at global route in run 006
 
+   * - 008 logic fix and rebuild
+     - df93d40, 1c7ecc9 to 777277c
+     - extracted detailed route; repair stage stopped once (DRT-1231) and started again
+     - +19.2 placed; +5.8 after the tree; +7.4 at global route; -50.1 extracted
+     - not recorded
+     - -20.1 at FF after the tree; +7.8 at global route; -3.0 extracted
+     - 0
+     - not run
+     - not recorded
+
 Each run has a record of its own in this folder, titled with the run's number and name.

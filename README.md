@@ -9,39 +9,43 @@ mesh-stop blocks are meant to take over: a small Tcl library driven by make, on 
 
 ![Routed design](doc/knapweed_ha_routed.png)
 
-The picture is the finished database of run 007 (commit 36ec818, see below), written by `make routed-picture`. Hint
-macros stand on the west side in two rows of two facing pairs, the data macros in the south-east as a facing pair.
+The picture is the finished database of run 007 (commit 36ec818), written by `make routed-picture`; run 008 has not
+yet reached its own. Hint macros stand on the west side in two rows of two facing pairs, the data macros in the
+south-east as a facing pair.
 
-The block is not signed off. Run 007 routed it, repaired it on the extracted route, wrote its GDS and ran the whole
-sign-off in both modes, with verdict SIGNOFF FAIL. Its misses stand in `signoff/pending`, each with its figure. The most serious is
-that the finished netlist does not match the synthesized one: 475 registers' next states differ, and six of the
-twelve bench runs fail on the final netlist. The change appears in the clock tree stage and has not been found.
+The block is not signed off. Run 008 found the step that changed the block's logic in run 007 (the scan chain
+reorder after the clock tree, which rewired a chain's output buffer that also drove functional loads), mended it and
+the other misses of run 007's sign-off, and is rebuilding the block; it has reached the extracted detailed route.
+The equivalence check against the synthesized netlist and the check against the RTL pass on its clock tree
+database. What stays open is listed below and in `signoff/pending`, each with its figure.
 
 ## Targets and results
 
-Figures are from the run record "007 Swap repair and first whole sign-off" in `runs/`, at SS (0.63 V, 100 C) with 5%
-OCV, 35 ps setup and 8 ps hold uncertainty. That run finished a checkout that was laid clean at 37aabf6 and built
-to the detailed route there (run 006), then moved to 06b61fc for the repair stage onwards; its flow files equal
-those of 36ec818. `make signoff` has not yet run end to end from a clean checkout of one commit. Bench, coverage and
-mutant figures are from `make ci` on a clean checkout of d00f670; no RTL, bench or design.json file has changed
-since.
+Figures are from the run record "008 Logic fix and rebuild" in `runs/` unless a row names run 007, at SS (0.63 V,
+100 C) with 5% OCV, 35 ps setup and 8 ps hold uncertainty. Run 008 laid 1c7ecc9 clean and built it to placement,
+then moved to c552330 for the clock tree onwards and to 777277c for the repair stage on the extracted route; no stage
+found an earlier stage's inputs changed. At the time of this record it had reached the extracted detailed route, and
+its repair stage was running again after stopping once (below); its GDS and sign-off are not yet recorded. The
+sign-off figures of run 007 describe a netlist whose logic was wrong and are kept only for comparison. Bench,
+coverage and mutant figures are from `make ci` on a clean checkout of d00f670; no RTL, bench or design.json file has
+changed since.
 
 | Target | Limit | Result | State |
 |---|---|---|---|
-| Core clock, setup | 1.25 ns | WNS -37.0 ps after placement, +8.2 ps after the tree, +5.2 ps at global route, -54.6 ps extracted before repair, +5.1 ps after repair; sign-off WNS 0.0 ps at SS, +135.0 ps at TT, +200.1 ps at FF in functional mode, no negative slack (TNS 0); shift mode +5.77 ns | met, with no margin at SS |
-| Hold | 8 ps uncertainty | +4.5 ps at FF after repair; sign-off in functional mode +30.6 ps SS, +15.8 ps TT, +4.5 ps FF; in shift mode -21.0 ps SS, -21.1 ps TT, -20.3 ps FF at one endpoint (`scan_in[15]` into the `pclk` chain), TNS the same | missed in shift mode |
-| Clock insertion delay, with macro clock pins | 350 ps | 344.2 ps after the tree, 357.2 ps on the final SPEF | missed by 7.2 ps |
-| Clock skew, with macro clock pins | 80 ps | 65.1 ps after the tree (52.7 ps over registers), 85.3 ps on the final SPEF (81.9 ps) | missed by 5.3 ps |
-| Slew | 0.32 ns data, 60 ps clock | 22 data pins over at SS, worst 0.4185 ns; 149 register clock pins at 169.9 ps at TT | missed |
-| Function of the finished netlist | equal to the synthesized netlist and the RTL | 475 registers differ from the synthesized netlist (1,340 from the RTL); 6 of 12 bench runs fail on the final netlist | missed |
-| Size | about 50,000 cells as placed | 67,246 synthesized, 78,384 standard cells finished (taps in, filler out) | open, see below |
+| Core clock, setup | 1.25 ns | WNS +19.2 ps after placement, +5.8 ps after the tree, +7.4 ps at global route, -50.1 ps on the extracted detailed route, +8.9 ps after the repair stage's flavour swaps | open until the repaired route is extracted and signed off |
+| Hold | 8 ps uncertainty | -20.1 ps at FF after the tree, +7.8 ps at FF at global route, -3.0 ps at FF on the extracted route (173 hold buffers then added by the repair stage) | open |
+| Clock insertion delay, with macro clock pins | 350 ps | 350.7 ps after the tree, 346.6 ps at global route (run 007: 357.2 ps on the final SPEF) | open |
+| Clock skew, with macro clock pins | 80 ps | 85.5 ps after the tree, 75.9 ps at global route (70.0 ps over registers) | open |
+| Slew | 0.32 ns data, 60 ps clock | data: none over 0.32 ns at SS on the extracted route before repair (worst 311.0 ps); clock: 139 register clock pins over 60 ps at SS there, worst 120.0 ps | clock slew missed |
+| Function of the finished netlist | equal to the synthesized netlist and the RTL | the equivalence check and the RTL check pass on the clock tree database (run 007: 475 and 1,340 registers differed) | met on the clock tree database; final netlist not yet checked |
+| Size | about 50,000 cells as placed | 67,236 synthesized, 67,298 placed (run 007: 78,384 finished) | open, see below |
 | Tracker depth | 32 to 48 | 32 | the legal depth nearest the cell target |
 | Starting utilization | 53% | 53.2% on the frozen outline | met |
 | Outline | 1.4 times taller than wide | die 145.584 x 203.040 um, core 143.424 x 200.880 um (28,811 um2), 1.401 | met, fixed at RTL freeze |
-| SLVT share | at most 35% of cells | 16.7% at synthesis, 11.0% finished | met |
-| Scan | 16 chains of at most 1,000 flops, one for `pclk` | 16 chains, longest 677, `pclk` chain 62; every chain shifts intact on the final netlist | met; 10 scan ports lack a port buffer |
-| Routing | no overflow, clean DRC | no global route overflow; detailed route and repair route with no router violation; sign-off DRC: 75 markers of M7.W.2 (maximum M7 width) from the power grid, in the 63 of 315 windows that the deck ran | missed |
-| Static IR drop | 3% per rail | 0.85% (5.4 mV) static at SS, with 1.2 mW per hint macro and 2.5 mW per data macro and the workload's activity | met |
+| SLVT share | at most 35% of cells | 16.7% at synthesis, 10.3% placed | met |
+| Scan | 16 chains of at most 1,000 flops, one for `pclk` | 16 chains, longest 677, `pclk` chain 62, each port with a port buffer | met on the placed block |
+| Routing | no overflow, clean DRC | no global route overflow; detailed route with no router violation (1 h 33 min); power grid with no supply M7 shape wider than 0.544 um (run 007: 75 M7.W.2 markers) | sign-off DRC not yet run |
+| Static IR drop | 3% per rail | run 007: 0.85% (5.4 mV) static at SS, with 1.2 mW per hint macro and 2.5 mW per data macro and the workload's activity; the grid has gained M7 straps since | not yet run on run 008 |
 | cycles per line | at most 2.0 | 2.0 | met |
 | cycles per request, peak | at most 1.0 | 1.0 | met |
 | Memory latency | at most 4 | 3 | met |
@@ -51,8 +55,8 @@ since.
 
 The size is about 1.35 times the plan's target at the smallest legal depth. Each tracker entry costs about 1,250
 cells, and the part that does not scale with depth is about 29,000 cells, so no legal depth reaches 50,000. The depth
-trials are in the run record "001 Trial synthesis and tracker depth". At global route, 9,344 of the cells are hold buffers
-(named `hold*`).
+trials are in the run record "001 Trial synthesis and tracker depth". In run 006, 9,344 of the cells at global route
+were hold buffers (named `hold*`).
 
 The block is flat, so flat timing across a hierarchy does not apply to it.
 
@@ -66,35 +70,24 @@ change needs a reason from a report, a review or a failing test.
 
 Each miss stands in `signoff/pending` with its figure.
 
-- The finished netlist does not do what the synthesized one does. The sign-off's equivalence check passes on the
-  placed database and fails on the clock tree database with 475 registers whose next states differ (memory
-  interface queue and head address, and the tracker entries' link, sibling and waiting fields), and six of the twelve
-  bench runs fail on the final netlist. The steps of that stage are the tree, the macro clock hookup, the balance
-  buffers in front of 20 clock gates, the scan reorder, and setup and hold repair; which one changes logic has not
-  been found. Until it is, no figure of the finished block describes a working design.
-- 149 register clock pins see 170 ps of clock slew (limit 60 ps), behind one of the clock gates that the balance
-  step padded.
-- The power grid's M6 to M8 connection breaks the M7 maximum-width rule (M7.W.2) in a column at x = 72.79 um.
-- The `pclk` scan chain's ports are timed against `core_clk` in the functional constraints, which the flow uses.
-  Hold repair therefore never saw `scan_in[15]` into the chain's first flop (shift-mode hold -21.0 ps at sign-off),
-  and the chain's last flop, a `counter_index` register, reads as an unqualified crossing into `scan_out[15]`. The
-  fix is to time `scan_in[15]` and `scan_out[15]` against `pclk`; it changes the constraints and so reruns the whole
-  flow, and has not been made.
-- Ten scan ports meet logic with no buffer (`port_buffers`): the scan stitch uses a port's buffer where one exists
-  and adds none where it does not.
-- 22 pins break the 0.32 ns slew limit at SS after repair on the extracted route, which works to the Liberty limit
-  with no margin.
-- Clock insertion (357.2 ps) and skew (85.3 ps) miss their targets on the routed block. The balance step is tuned on
-  placement parasitics, and the routed wires add about 13 ps to the latest arrival and 20 ps to the skew.
-- Detailed routing takes 1 hour 52 minutes with 8 threads, and the repair stage's route of 709 touched nets another
-  hour, because the router's first pass walks the whole die however few nets changed. A global route with more room
-  on M2 and M3 was tried and taken back: it cost 524 ps of setup at global route (run 007).
+- Run 008 has not yet reached GDS. Its repair stage on the extracted route stopped 12 minutes into the route of
+  the touched nets with DRT-1231 (pin `entry_addr[542]/SE` without an access point, on a net the repair had not
+  touched). The stage now also reroutes the nets of the cells beside each new or changed cell, and runs again from
+  the extracted route; the sign-off follows it in the same make call.
+- Clock slew: 139 register clock pins exceed 60 ps at SS on run 008's extracted route (worst 120.0 ps), all behind
+  the tracker entries' payload gates and the hint slots' gates. Their leaf nets spread over up to 17 um, and the
+  detailed router still takes parts of them on M2 and M3 (entry 13's worst leaf: 10.4 um of M3 and 6.6 um of M2),
+  although global route now keeps clock nets on M4 to M7. Tighter sink clusters for the gated branches are the next
+  step; the tree builder's clusters of 20 within 30 um were chosen for insertion and skew on placement parasitics.
+- Clock insertion and skew: 346.6 and 75.9 ps at global route in run 008, against 350 and 80 ps; run 007 gained 13
+  and 20 ps from global route to the final SPEF.
+- Detailed routing takes 1 hour 33 minutes with 8 threads, and the repair stage's route of the touched nets about
+  an hour more, because the router's first pass walks the whole die however few nets changed. A global route with
+  more room on M2 and M3 was tried and taken back: it cost 524 ps of setup at global route (run 007).
 - `make signoff` has not run end to end from a clean checkout of one commit, and the hand-off views have not been
   written from the finished block.
-- `runs/signoff.csv` is written by `signoff run --record`, from a second whole run on the block of run 007 (after
-  the constant-output entry; verdict SIGNOFF FAIL with gatesim, equiv, rtl, drc and clocks failed, whose pending
-  rows were written while it ran, and crossings, slack and electrical open). Later runs' main figures are compared
-  with it.
+- `runs/signoff.csv` is written by `signoff run --record`, from a second whole run on the block of run 007, whose
+  logic was wrong (verdict SIGNOFF FAIL). It stays until a whole run on the mended block replaces it.
 
 Known weaknesses:
 - One mutant survives (a tracker entry's hint bit stuck at 1). The bit is loaded at allocation and overwritten in
@@ -108,8 +101,16 @@ Known weaknesses:
 - The flavour swaps on the routed block (`route_vt.tcl`) rest on the kit's three flavours of a cell having one
   layout apart from their implant layers; this was read from the LEFs of this kit, not checked by a tool. The GDS of
   each swapped cell comes from its own flavour's GDS at merge.
-- The functional setup slack at SS is exactly 0.0 ps at sign-off, against +5.1 ps in the flow's own last report, so
-  the flow's extraction and the sign-off's differ by a few ps.
+- In run 007 the functional setup slack at SS was exactly 0.0 ps at sign-off, against +5.1 ps in the flow's own
+  last report, so the flow's extraction and the sign-off's timing differ by a few ps. The slew at one pin
+  (`_075122_/C`, 418.5 ps) read the same in both.
+- The power grid departs from the architecture, which has M7 carry only the via stacks between M6 and M8: M7
+  straps now join them, since the stacked vias broke the deck's maximum M7 width (see the specification, Power
+  grid). A split-cut via stack that would keep M7 to vias alone has not been tried.
+- The scan reorder and its check follow a chain through plain buffers (`BUF*` cells) only. An inverter or a
+  delay cell between two chain flops would end the walk early, and the stage then stops on the reorder's check.
+- The repair stage's route can still meet a pin without an access point outside the rows next to the changed
+  cells; nothing but the rerun of run 008 has tried the wider reroute.
 - The bar of 1.4 um between macro pin edges and M5 straps rests on no failure: the detailed route failures that
   first pointed at the straps came from pins off the M4 tracks.
 
