@@ -98,8 +98,11 @@ The repair stage's swaps took setup to +8.9 ps (926 cells swapped) and left hold
     [ERROR DRT-1231] Pin entry_addr\[542\]$_DFFE_PP_/SE does not have access point
 
 That pin's net had not been touched. The repair now also takes the wires off the nets of the cells beside each new
-or changed cell (777277c), and the stage was started again from the extracted route. Its result, the GDS and the
-sign-off are not in this record yet.
+or changed cell (777277c), and the stage was started again from the extracted route. It repeated the swaps and the
+173 hold buffers exactly, took the wires off 2,255 of 2,601 nets at and beside the changed cells, and stopped again
+12 minutes into the route with the same error at the same pin. The old wires are therefore not the cause; a new
+cell placed beside that flop is the likely one, and has not been examined. The stage wrote no database after the
+stop, and the run ended there.
 
 Not run
 -------

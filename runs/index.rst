@@ -83,7 +83,7 @@ the standard-cell area in um2. A dash means that the stage was not reached.
 
    * - 008 logic fix and rebuild
      - df93d40, 1c7ecc9 to 777277c
-     - extracted detailed route; repair stage stopped once (DRT-1231) and started again
+     - extracted detailed route; the repair stage stopped twice on DRT-1231
      - +19.2 placed; +5.8 after the tree; +7.4 at global route; -50.1 extracted
      - not recorded
      - -20.1 at FF after the tree; +7.8 at global route; -3.0 extracted

@@ -15,7 +15,7 @@ south-east as a facing pair.
 
 The block is not signed off. Run 008 found the step that changed the block's logic in run 007 (the scan chain
 reorder after the clock tree, which rewired a chain's output buffer that also drove functional loads), mended it and
-the other misses of run 007's sign-off, and is rebuilding the block; it has reached the extracted detailed route.
+the other misses of run 007's sign-off, and rebuilt the block to the extracted detailed route; its repair stage stops on a pin access error (below).
 The equivalence check against the synthesized netlist and the check against the RTL pass on its clock tree
 database. What stays open is listed below and in `signoff/pending`, each with its figure.
 
@@ -24,8 +24,8 @@ database. What stays open is listed below and in `signoff/pending`, each with it
 Figures are from the run record "008 Logic fix and rebuild" in `runs/` unless a row names run 007, at SS (0.63 V,
 100 C) with 5% OCV, 35 ps setup and 8 ps hold uncertainty. Run 008 laid 1c7ecc9 clean and built it to placement,
 then moved to c552330 for the clock tree onwards and to 777277c for the repair stage on the extracted route; no stage
-found an earlier stage's inputs changed. At the time of this record it had reached the extracted detailed route, and
-its repair stage was running again after stopping once (below); its GDS and sign-off are not yet recorded. The
+found an earlier stage's inputs changed. It reached the extracted detailed route; its repair stage stopped twice on a pin access
+error (below), so its GDS and sign-off are not recorded. The
 sign-off figures of run 007 describe a netlist whose logic was wrong and are kept only for comparison. Bench,
 coverage and mutant figures are from `make ci` on a clean checkout of d00f670; no RTL, bench or design.json file has
 changed since.
@@ -70,10 +70,12 @@ change needs a reason from a report, a review or a failing test.
 
 Each miss stands in `signoff/pending` with its figure.
 
-- Run 008 has not yet reached GDS. Its repair stage on the extracted route stopped 12 minutes into the route of
-  the touched nets with DRT-1231 (pin `entry_addr[542]/SE` without an access point, on a net the repair had not
-  touched). The stage now also reroutes the nets of the cells beside each new or changed cell, and runs again from
-  the extracted route; the sign-off follows it in the same make call.
+- Run 008 has not reached GDS. Its repair stage on the extracted route stopped 12 minutes into the route of the
+  touched nets with DRT-1231 (pin `entry_addr[542]/SE` without an access point, on a net the repair had not
+  touched). Run again with the wires also taken off the nets of the cells beside each new or changed cell (2,255
+  nets), it stopped at the same pin at the same point. So the old wires are not the cause; a new hold buffer
+  placed beside that flop is the likely one, and has not been looked at. The repair stage's last good state is the
+  extracted detailed route.
 - Clock slew: 139 register clock pins exceed 60 ps at SS on run 008's extracted route (worst 120.0 ps), all behind
   the tracker entries' payload gates and the hint slots' gates. Their leaf nets spread over up to 17 um, and the
   detailed router still takes parts of them on M2 and M3 (entry 13's worst leaf: 10.4 um of M3 and 6.6 um of M2),
@@ -109,8 +111,8 @@ Known weaknesses:
   grid). A split-cut via stack that would keep M7 to vias alone has not been tried.
 - The scan reorder and its check follow a chain through plain buffers (`BUF*` cells) only. An inverter or a
   delay cell between two chain flops would end the walk early, and the stage then stops on the reorder's check.
-- The repair stage's route can still meet a pin without an access point outside the rows next to the changed
-  cells; nothing but the rerun of run 008 has tried the wider reroute.
+- The repair stage's route stops on a pin without an access point (DRT-1231) and has no way round it yet; taking
+  the wires off the neighbours' nets (777277c) did not help in run 008.
 - The bar of 1.4 um between macro pin edges and M5 straps rests on no failure: the detailed route failures that
   first pointed at the straps came from pins off the M4 tracks.
 
