@@ -29,47 +29,6 @@ proc snapshot {} {
   return [list $cells $nets]
 }
 
-# Signal nets of the cells within a margin of the given ones, by row
-proc neighbour_nets { names margin_x margin_y } {
-  set block [ord::get_db_block]
-  set rows [dict create]
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax] $inst]
-  }
-  set row_keys [dict keys $rows]
-  set nets [dict create]
-  foreach name $names {
-    set inst [$block findInst $name]
-    if { $inst eq "NULL" } {
-      continue
-    }
-    set box [$inst getBBox]
-    set x0 [expr { [$box xMin] - $margin_x }]
-    set x1 [expr { [$box xMax] + $margin_x }]
-    set y0 [expr { [$box yMin] - $margin_y }]
-    set y1 [expr { [$box yMax] + $margin_y }]
-    foreach row $row_keys {
-      if { $row > $y1 || $row < $y0 - 2 * [$block getDbUnitsPerMicron] } {
-        continue
-      }
-      foreach item [dict get $rows $row] {
-        lassign $item left right top other
-        if { $top < $y0 || $right < $x0 || $left > $x1 } {
-          continue
-        }
-        foreach iterm [$other getITerms] {
-          set net [$iterm getNet]
-          if { $net ne "NULL" && ![$net isSpecial] } {
-            dict set nets [$net getName] 1
-          }
-        }
-      }
-    }
-  }
-  return [dict keys $nets]
-}
-
 proc limit_violations {} {
   return [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
 }
@@ -153,14 +112,6 @@ if { $hold_misses == 0 && $limits == 0 } {
       dict set touched $name 1
     }
   }
-  # Take the wires off the nets of the cells beside them too. In run 008 the route of the touched nets alone stopped
-  # with DRT-1231 at a neighbour's scan enable pin, which its old wire and the new cells left without an access
-  # point, as can happen on a net that was not touched.
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set neighbours [neighbour_nets $moved [expr { int(0.5 * $dbu) }] 0]
-  foreach name $neighbours {
-    dict set touched $name 1
-  }
   set destroyed 0
   foreach name [dict keys $touched] {
     set net [[ord::get_db_block] findNet $name]
@@ -169,8 +120,7 @@ if { $hold_misses == 0 && $limits == 0 } {
       incr destroyed
     }
   }
-  puts "route eco: [llength $moved] cells new, resized or moved, [llength $neighbours] nets at them and beside them,\
-    wires taken off $destroyed of [dict size $touched] nets"
+  puts "route eco: [llength $moved] cells new, resized or moved, wires taken off $destroyed of [dict size $touched] nets"
 
   # Route the touched nets again
   global_route -end_incremental -allow_congestion
