@@ -102,7 +102,7 @@ or changed cell (777277c), and the stage was started again from the extracted ro
 173 hold buffers exactly, took the wires off 2,255 of 2,601 nets at and beside the changed cells, and stopped again
 12 minutes into the route with the same error at the same pin. The old wires are therefore not the cause; a new
 cell placed beside that flop is the likely one, and has not been examined. The stage wrote no database after the
-stop, and the run ended there.
+stop, and the run ended there. The reroute of the neighbours' nets was taken back (a16a098).
 
 Not run
 -------

@@ -73,7 +73,7 @@ Each miss stands in `signoff/pending` with its figure.
 - Run 008 has not reached GDS. Its repair stage on the extracted route stopped 12 minutes into the route of the
   touched nets with DRT-1231 (pin `entry_addr[542]/SE` without an access point, on a net the repair had not
   touched). Run again with the wires also taken off the nets of the cells beside each new or changed cell (2,255
-  nets), it stopped at the same pin at the same point. So the old wires are not the cause; a new hold buffer
+  nets; 777277c, since taken back), it stopped at the same pin at the same point. So the old wires are not the cause; a new hold buffer
   placed beside that flop is the likely one, and has not been looked at. The repair stage's last good state is the
   extracted detailed route.
 - Clock slew: 139 register clock pins exceed 60 ps at SS on run 008's extracted route (worst 120.0 ps), all behind
@@ -112,7 +112,7 @@ Known weaknesses:
 - The scan reorder and its check follow a chain through plain buffers (`BUF*` cells) only. An inverter or a
   delay cell between two chain flops would end the walk early, and the stage then stops on the reorder's check.
 - The repair stage's route stops on a pin without an access point (DRT-1231) and has no way round it yet; taking
-  the wires off the neighbours' nets (777277c) did not help in run 008.
+  the wires off the neighbours' nets (777277c) did not help in run 008 and was taken back (a16a098).
 - The bar of 1.4 um between macro pin edges and M5 straps rests on no failure: the detailed route failures that
   first pointed at the straps came from pins off the M4 tracks.
 
