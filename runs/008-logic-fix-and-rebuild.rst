@@ -100,8 +100,10 @@ The repair stage's swaps took setup to +8.9 ps (926 cells swapped) and left hold
 That pin's net had not been touched. The repair now also takes the wires off the nets of the cells beside each new
 or changed cell (777277c), and the stage was started again from the extracted route. It repeated the swaps and the
 173 hold buffers exactly, took the wires off 2,255 of 2,601 nets at and beside the changed cells, and stopped again
-12 minutes into the route with the same error at the same pin. The old wires are therefore not the cause; a new
-cell placed beside that flop is the likely one, and has not been examined. The stage wrote no database after the
+12 minutes into the route with the same error at the same pin. The old wires are therefore not the cause. A probe copy of
+the stage, stopped after its legalization, listed the cells in the flop's own and abutting rows within 0.5 um: none
+was new, moved or resized by the repair. The flavour swaps, made before that snapshot, were not told apart by it
+and are the next suspect. The stage wrote no database after the
 stop, and the run ended there. The reroute of the neighbours' nets was taken back (a16a098).
 
 Not run

@@ -73,8 +73,9 @@ Each miss stands in `signoff/pending` with its figure.
 - Run 008 has not reached GDS. Its repair stage on the extracted route stopped 12 minutes into the route of the
   touched nets with DRT-1231 (pin `entry_addr[542]/SE` without an access point, on a net the repair had not
   touched). Run again with the wires also taken off the nets of the cells beside each new or changed cell (2,255
-  nets; 777277c, since taken back), it stopped at the same pin at the same point. So the old wires are not the cause; a new hold buffer
-  placed beside that flop is the likely one, and has not been looked at. The repair stage's last good state is the
+  nets; 777277c, since taken back), it stopped at the same pin at the same point. So the old wires are not the cause. A probe that stopped the stage after its legalization found no new, moved
+  or resized cell within 0.5 um of that flop in its own and the abutting rows, so new cells beside it are not the
+  cause either; the flavour swaps made before that point (926 cells) are the next suspect. The repair stage's last good state is the
   extracted detailed route.
 - Clock slew: 139 register clock pins exceed 60 ps at SS on run 008's extracted route (worst 120.0 ps), all behind
   the tracker entries' payload gates and the hint slots' gates. Their leaf nets spread over up to 17 um, and the
