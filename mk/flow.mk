@@ -134,17 +134,36 @@ $(RESULTS)/5_2_drt.odb: $(STAMPS)/route.json
 # Repair on the extracted route: flavour swaps, then buffers for what they leave, then last swaps; then filler cells
 $(STAMPS)/eco.json: $(VARIABLES) $(RESULTS)/5_2_drt.odb FORCE
 	@$(STAMP) --stage route --name eco --variables $(VARIABLES) --after $(STAMPS)/route.json --out $@ \
-	  --files flow/lib/route_extract.tcl flow/lib/route_eco.tcl flow/lib/route_vt.tcl flow/lib/route_touchup.tcl \
-	    flow/lib/route_prepare.tcl flow/lib/common.tcl flow/lib/clock_report.tcl
+	  --files flow/lib/route_extract.tcl flow/lib/route_eco.tcl flow/lib/route_eco_route.tcl flow/lib/route_vt.tcl \
+	    flow/lib/route_touchup.tcl flow/lib/route_prepare.tcl flow/lib/common.tcl flow/lib/clock_report.tcl
 
 # Each step runs in a session of its own, because extraction drops the router's patches from the database.
 $(RESULTS)/5_route.odb: $(STAMPS)/eco.json
 	rm -f $(RESULTS)/5_2_route.odb
 	$(call route_step,route_extract,5_2_drt_extract,EXTRACT_STAGE=5_2_drt)
+	rm -f $(RESULTS)/5_2_eco_access.txt
 	$(call route_step,route_eco,5_2_eco)
+	@if [ -f $(RESULTS)/5_2_eco_unrouted.odb ]; then $(MAKE) --no-print-directory eco-route; fi
 	$(call route_step,route_extract,5_2_route_extract,EXTRACT_STAGE=5_2_route)
 	$(call route_step,route_touchup,5_2_touchup)
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Route what the repair left unrouted. An attempt that stops on a pin without access point (DRT-1231) names the
+# pin in 5_2_eco_access.txt for the next attempt, which takes more wires off around it (route_eco_route.tcl).
+ECO_ROUTE_ATTEMPTS = 5
+.PHONY: eco-route
+eco-route:
+	@for attempt in $$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
+	  log=$(LOGS)/5_2_eco_route_$$attempt.log; rm -f $$log; \
+	  $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_eco_route.tcl \
+	    RUN_LOG_NAME_STEM=5_2_eco_route_$$attempt > /dev/null; \
+	  if grep -q "^route eco route: done" $$log; then grep "^route eco route: " $$log; exit 0; fi; \
+	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $$log | head -n 1); \
+	  if [ -z "$$pin" ]; then echo "route eco route: attempt $$attempt failed, see $$log"; exit 1; fi; \
+	  printf '%s\n' "$$pin" >> $(RESULTS)/5_2_eco_access.txt; \
+	  echo "route eco route: attempt $$attempt stopped on pin $$pin without access point"; \
+	done; \
+	echo "route eco route: no attempt of $(ECO_ROUTE_ATTEMPTS) finished"; exit 1
 
 # Run a routed-block script and fail unless it reached its end
 define route_step

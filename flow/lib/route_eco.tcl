@@ -122,15 +122,17 @@ if { $hold_misses == 0 && $limits == 0 } {
   }
   puts "route eco: [llength $moved] cells new, resized or moved, wires taken off $destroyed of [dict size $touched] nets"
 
-  # Route the touched nets again
+  # Route the touched nets again in a session of its own (route_eco_route.tcl), which can be repeated: the
+  # router can stop on a pin without access point on a net that this stage did not touch (DRT-1231)
   global_route -end_incremental -allow_congestion
   global_connect
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-    -verbose 1 -drc_report_iter_step 5
-  if { ![design_is_routed] } {
-    error "route eco: the block has unrouted nets"
-  }
 }
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+file delete -force $::env(RESULTS_DIR)/5_2_eco_unrouted.odb $::env(RESULTS_DIR)/5_2_route.odb
+if { $hold_misses == 0 && $limits == 0 } {
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+} else {
+  orfs_write_db $::env(RESULTS_DIR)/5_2_eco_unrouted.odb
+  puts "route eco: the touched nets are left for the repair route"
+}
 
 puts "route eco: done"
