@@ -25,10 +25,12 @@ step() {
     fi
 }
 
-# Pass only on SIGNOFF PASS; an open item still counts as a miss here
+# Pass only on SIGNOFF PASS; an open item still counts as a miss here. With SIGNOFF_RECORD set, the run writes its
+# figures to runs/signoff.csv, which later runs are compared against (the record check).
 signoff_whole() {
     mkdir -p "$(dirname "$out")"
-    signoff run signoff/knapweed_ha.toml -j 8 -D database=6_final.odb --out "$out" > "$out.log" 2>&1
+    signoff run signoff/knapweed_ha.toml -j 8 -D database=6_final.odb ${SIGNOFF_RECORD:+--record} --out "$out" \
+        > "$out.log" 2>&1
     local status=$?
     tail -80 "$out.log"
     local verdict
