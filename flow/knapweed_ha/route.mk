@@ -17,6 +17,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # 16 ps of skew off clusters of 10 within 20 um.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list "$(CTS_BUF_LIST)" \
   -sink_clustering_size 20 -sink_clustering_max_diameter 30 -macro_clustering_size 4 -macro_clustering_max_diameter 15
+# Clock nets of registers only whose driver and pins spread wider than CLOCK_SPLIT_SPAN_UM (width plus height) are
+# cut into groups within CLOCK_SPLIT_GROUP_UM, with a buffer each (clock_split.tcl). On run 008's extracted route,
+# every leaf over 60 ps of clock slew at SS spread over 42 um or more, and none within 40 um passed 50 ps.
+export CLOCK_SPLIT_CELL = BUFx8_ASAP7_75t_SL
+export CLOCK_SPLIT_SPAN_UM = 40
+export CLOCK_SPLIT_GROUP_UM = 35
+export CLOCK_SPLIT_SINKS = 20
 export PRE_CTS_TCL = $(ROUTE_LIBRARY)/clock_prepare.tcl
 export POST_CTS_TCL = $(ROUTE_LIBRARY)/clock_finish.tcl
 

@@ -6,9 +6,20 @@ source $::env(PROJECT_DIR)/flow/lib/clock_macros.tcl
 source $::env(PROJECT_DIR)/flow/lib/scan_ports.tcl
 source $::env(PROJECT_DIR)/flow/lib/scan_reorder.tcl
 source $::env(PROJECT_DIR)/flow/lib/clock_balance.tcl
+source $::env(PROJECT_DIR)/flow/lib/clock_split.tcl
 
 # Hang the macro clock pins on the register tree
 hang_macro_clocks $::env(MACRO_CLOCK_PIN) $::env(CLOCK_BUF_CELL)
+
+# Give the wide register leaves a buffer a group, ahead of the balance. Buffer insertion needs parasitics that
+# match the placement.
+estimate_parasitics -placement
+if { [split_wide_leaves $::env(CLOCK_SPLIT_CELL) $::env(CLOCK_SPLIT_SPAN_UM) $::env(CLOCK_SPLIT_GROUP_UM) \
+       $::env(CLOCK_SPLIT_SINKS)] > 0 } {
+  estimate_parasitics -placement
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # Read the constraints again, so that the port budgets count from the built tree
 set ::clock_tree_built 1
