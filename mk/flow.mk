@@ -149,8 +149,8 @@ $(RESULTS)/5_route.odb: $(STAMPS)/eco.json
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Route what the repair left unrouted. An attempt that stops on a pin without access point (DRT-1231) names the
-# pin in 5_2_eco_access.txt for the next attempt, which takes more wires off around it (route_eco_route.tcl).
-ECO_ROUTE_ATTEMPTS = 5
+# pin in 5_2_eco_access.txt for the next attempt, which routes the whole block again (route_eco_route.tcl).
+ECO_ROUTE_ATTEMPTS = 2
 .PHONY: eco-route
 eco-route:
 	@for attempt in $$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
