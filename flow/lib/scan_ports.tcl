@@ -35,14 +35,19 @@ proc scan_input_net { bterm } {
     return [$output getNet]
   }
 
-  # No port buffer yet: put the port on a net of its own, and the buffer between it and the old net
+  # No port buffer yet: the port keeps its net, and the loads move to a new net behind the buffer. The written
+  # netlist names a net after the port only where it is the port's net: run 009 moved the port to a new net
+  # instead, and in the final netlist the buffer's output then drove the input port's own name (16 scan inputs
+  # with two drivers, and the buffer's input undriven, in the sign-off's structure check).
   set buffer [scan_port_buffer $bterm]
-  set port_net [odb::dbNet_create $block "[$bterm getName]_port"]
-  $bterm disconnect
-  $bterm connect $port_net
-  [$buffer findITerm A] connect $port_net
-  [$buffer findITerm Y] connect $net
-  return $net
+  set inner [odb::dbNet_create $block "[$bterm getName]_buffered"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $inner
+  return $inner
 }
 
 # Find the pin that drives an output port: its port buffer's input. Where the port has no buffer of its own,
