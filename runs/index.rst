@@ -91,4 +91,14 @@ the standard-cell area in um2. A dash means that the stage was not reached.
      - not run
      - not recorded
 
+   * - 009 repair route and whole sign-off
+     - df93d40, run 008's build moved to adab7d9 and 23ea6f8
+     - GDS and whole sign-off (SIGNOFF FAIL: structure, data slew; clock slew open)
+     - +19.2 placed; +5.8 after the tree; +7.4 at global route; +13.8 finished; +12.4 at sign-off
+     - 0
+     - +8.0 at FF at sign-off
+     - 0
+     - 0
+     - 10,491
+
 Each run has a record of its own in this folder, titled with the run's number and name.

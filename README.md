@@ -9,43 +9,42 @@ mesh-stop blocks are meant to take over: a small Tcl library driven by make, on 
 
 ![Routed design](doc/knapweed_ha_routed.png)
 
-The picture is the finished database of run 007 (commit 36ec818), written by `make routed-picture`; run 008 has not
-yet reached its own. Hint macros stand on the west side in two rows of two facing pairs, the data macros in the
-south-east as a facing pair.
+The picture is the finished database of run 009, written by `make routed-picture`. Hint macros stand on the west
+side in two rows of two facing pairs, the data macros in the south.
 
-The block is not signed off. Run 008 found the step that changed the block's logic in run 007 (the scan chain
-reorder after the clock tree, which rewired a chain's output buffer that also drove functional loads), mended it and
-the other misses of run 007's sign-off, and rebuilt the block to the extracted detailed route; its repair stage stops on a pin access error (below).
-The equivalence check against the synthesized netlist and the check against the RTL pass on its clock tree
-database. What stays open is listed below and in `signoff/pending`, each with its figure.
+The block is not signed off. Run 009 took run 008's rebuilt block through the repair stage to GDS and ran the whole
+sign-off in both modes: SIGNOFF FAIL, 25 checks passed, with setup and hold met at every corner in both modes, DRC,
+LVS, the equivalence check, the RTL check, the gate-level bench and IR drop passing. Three checks miss: clock slew
+behind the tracker entries' payload gates (open, listed), the netlist structure at the 16 scan inputs (a flow error
+in writing the port buffers, mended since, listed) and data slew on one net (listed). Each miss is in
+`signoff/pending` with its figure, and below.
 
 ## Targets and results
 
-Figures are from the run record "008 Logic fix and rebuild" in `runs/` unless a row names run 007, at SS (0.63 V,
-100 C) with 5% OCV, 35 ps setup and 8 ps hold uncertainty. Run 008 laid 1c7ecc9 clean and built it to placement,
-then moved to c552330 for the clock tree onwards and to 777277c for the repair stage on the extracted route; no stage
-found an earlier stage's inputs changed. It reached the extracted detailed route; its repair stage stopped twice on a pin access
-error (below), so its GDS and sign-off are not recorded. The
-sign-off figures of run 007 describe a netlist whose logic was wrong and are kept only for comparison. Bench,
-coverage and mutant figures are from `make ci` on a clean checkout of d00f670; no RTL, bench or design.json file has
-changed since.
+Figures are from the run record "009 Repair route and whole sign-off" in `runs/`: the sign-off (`signoff run`,
+both modes) on run 009's GDS, and the flow's own reports, at SS (0.63 V, 100 C) with 5% OCV, 35 ps setup and 8 ps
+hold uncertainty unless a row names another corner. Run 009 used run 008's checkout and build folder, which run 008
+had laid clean at 1c7ecc9 and built from c552330 for the clock tree on; run 009 moved it to adab7d9 and 23ea6f8 for
+the repair stage's route, and no earlier stage's inputs changed. The flow has changed since (the clock leaf split
+of 2455134 and the scan port fix of b4067b0), and `make signoff` has not reproduced these figures from a clean
+checkout.
 
 | Target | Limit | Result | State |
 |---|---|---|---|
-| Core clock, setup | 1.25 ns | WNS +19.2 ps after placement, +5.8 ps after the tree, +7.4 ps at global route, -50.1 ps on the extracted detailed route, +8.9 ps after the repair stage's flavour swaps | open until the repaired route is extracted and signed off |
-| Hold | 8 ps uncertainty | -20.1 ps at FF after the tree, +7.8 ps at FF at global route, -3.0 ps at FF on the extracted route (173 hold buffers then added by the repair stage) | open |
-| Clock insertion delay, with macro clock pins | 350 ps | 350.7 ps after the tree, 346.6 ps at global route (run 007: 357.2 ps on the final SPEF) | open |
-| Clock skew, with macro clock pins | 80 ps | 85.5 ps after the tree, 75.9 ps at global route (70.0 ps over registers) | open |
-| Slew | 0.32 ns data, 60 ps clock | data: none over 0.32 ns at SS on the extracted route before repair (worst 311.0 ps); clock: 139 register clock pins over 60 ps at SS there, worst 120.0 ps | clock slew missed |
-| Function of the finished netlist | equal to the synthesized netlist and the RTL | the equivalence check and the RTL check pass on the clock tree database (run 007: 475 and 1,340 registers differed) | met on the clock tree database; final netlist not yet checked |
-| Size | about 50,000 cells as placed | 67,236 synthesized, 67,298 placed (run 007: 78,384 finished) | open, see below |
+| Core clock, setup | 1.25 ns | sign-off WNS +12.4 ps at SS, +162.0 ps at TT, +232.9 ps at FF (functional mode); +5,753 ps in shift mode at SS; TNS 0. Flow: +19.2 ps after placement, +5.8 ps after the tree, +7.4 ps at global route, +13.8 ps finished | met |
+| Hold | 8 ps uncertainty | sign-off WNS +8.0 ps at FF, +17.8 ps at TT, +28.9 ps at SS, the same in shift mode | met |
+| Clock insertion delay, with macro clock pins | 350 ps | 326.6 ps on the final SPEF at SS (`make final-check`'s measure); 350.7 ps after the tree, 346.6 ps at global route | met |
+| Clock skew, with macro clock pins | 80 ps | 68.8 ps on the final SPEF at SS (65.0 ps over registers alone) | met |
+| Slew | 0.32 ns data, 60 ps clock | data: 2 pins over at SS (worst 0.3202 ns) and 22 at FF (worst 0.333 ns), all on one 43-pin net; clock: 127 register clock pins over 60 ps at TT, worst 110.4 ps (144 at SS, worst 111.8 ps) | missed, listed |
+| Function of the finished netlist | equal to the synthesized netlist and the RTL | equivalence and RTL checks pass; gate-level bench 24 of 24 runs; scan shift through all 16 chains passes; structure check: 16 scan inputs with two drivers and an undriven cell behind each (a netlist writing error of the flow, mended at b4067b0) | structure missed, listed |
+| Size | about 50,000 cells as placed | 67,236 synthesized, 78,045 finished | open, see below |
 | Tracker depth | 32 to 48 | 32 | the legal depth nearest the cell target |
-| Starting utilization | 53% | 53.2% on the frozen outline | met |
+| Starting utilization | 53% | 53.2% on the frozen outline; 58.2% finished with the macros | met |
 | Outline | 1.4 times taller than wide | die 145.584 x 203.040 um, core 143.424 x 200.880 um (28,811 um2), 1.401 | met, fixed at RTL freeze |
-| SLVT share | at most 35% of cells | 16.7% at synthesis, 10.3% placed | met |
-| Scan | 16 chains of at most 1,000 flops, one for `pclk` | 16 chains, longest 677, `pclk` chain 62, each port with a port buffer | met on the placed block |
-| Routing | no overflow, clean DRC | no global route overflow; detailed route with no router violation (1 h 33 min); power grid with no supply M7 shape wider than 0.544 um (run 007: 75 M7.W.2 markers) | sign-off DRC not yet run |
-| Static IR drop | 3% per rail | run 007: 0.85% (5.4 mV) static at SS, with 1.2 mW per hint macro and 2.5 mW per data macro and the workload's activity; the grid has gained M7 straps since | not yet run on run 008 |
+| SLVT share | at most 35% of cells | 16.7% at synthesis, 10.7% finished | met |
+| Scan | 16 chains of at most 1,000 flops, one for `pclk` | 16 chains, longest 677, `pclk` chain 62, shifted on the final netlist | met |
+| Routing | no overflow, clean DRC | no global route overflow; 0 router violations; sign-off DRC clean; 745,289 um of wire, 946,042 vias | met |
+| Static IR drop | 3% per rail | 0.87% (5.5 mV) at SS, with 1.2 mW per hint macro and 2.5 mW per data macro and the workload's activity | met |
 | cycles per line | at most 2.0 | 2.0 | met |
 | cycles per request, peak | at most 1.0 | 1.0 | met |
 | Memory latency | at most 4 | 3 | met |
@@ -55,8 +54,8 @@ changed since.
 
 The size is about 1.35 times the plan's target at the smallest legal depth. Each tracker entry costs about 1,250
 cells, and the part that does not scale with depth is about 29,000 cells, so no legal depth reaches 50,000. The depth
-trials are in the run record "001 Trial synthesis and tracker depth". In run 006, 9,344 of the cells at global route
-were hold buffers (named `hold*`).
+trials are in the run record "001 Trial synthesis and tracker depth". Placement repair, the clock tree and hold
+repair take the 67,236 synthesized cells to 78,045.
 
 The block is flat, so flat timing across a hierarchy does not apply to it.
 
@@ -70,27 +69,30 @@ change needs a reason from a report, a review or a failing test.
 
 Each miss stands in `signoff/pending` with its figure.
 
-- Run 008 has not reached GDS. Its repair stage on the extracted route stopped 12 minutes into the route of the
-  touched nets with DRT-1231 (pin `entry_addr[542]/SE` without an access point, on a net the repair had not
-  touched). Run again with the wires also taken off the nets of the cells beside each new or changed cell (2,255
-  nets; 777277c, since taken back), it stopped at the same pin at the same point. So the old wires are not the cause. A probe that stopped the stage after its legalization found no new, moved
-  or resized cell within 0.5 um of that flop in its own and the abutting rows, so new cells beside it are not the
-  cause either; the flavour swaps made before that point (926 cells) are the next suspect. The repair stage's last good state is the
-  extracted detailed route.
-- Clock slew: 139 register clock pins exceed 60 ps at SS on run 008's extracted route (worst 120.0 ps), all behind
-  the tracker entries' payload gates and the hint slots' gates. Their leaf nets spread over up to 17 um, and the
-  detailed router still takes parts of them on M2 and M3 (entry 13's worst leaf: 10.4 um of M3 and 6.6 um of M2),
-  although global route now keeps clock nets on M4 to M7. Tighter sink clusters for the gated branches are the next
-  step; the tree builder's clusters of 20 within 30 um were chosen for insertion and skew on placement parasitics.
-- Clock insertion and skew: 346.6 and 75.9 ps at global route in run 008, against 350 and 80 ps; run 007 gained 13
-  and 20 ps from global route to the final SPEF.
-- Detailed routing takes 1 hour 33 minutes with 8 threads, and the repair stage's route of the touched nets about
-  an hour more, because the router's first pass walks the whole die however few nets changed. A global route with
-  more room on M2 and M3 was tried and taken back: it cost 524 ps of setup at global route (run 007).
-- `make signoff` has not run end to end from a clean checkout of one commit, and the hand-off views have not been
-  written from the finished block.
-- `runs/signoff.csv` is written by `signoff run --record`, from a second whole run on the block of run 007, whose
-  logic was wrong (verdict SIGNOFF FAIL). It stays until a whole run on the mended block replaces it.
+- Clock slew: 127 register clock pins over 60 ps at TT in run 009's sign-off (worst 110.4 ps), all behind the
+  tracker entries' payload gates. The tree builder does not cluster a clock net of 200 registers or fewer, so behind
+  each payload gate (101 registers) it ends its H-tree on eight buffers, each driving registers spread up to 90 um.
+  The flow now splits every register leaf that spreads over 40 um into groups within 35 um with a buffer each
+  (`clock_split.tcl`, 2455134). On a trial from run 008's placement it took the register clock pins over 35 ps of
+  estimated slew from 530 to 2, and insertion and skew at global route from 346.6 and 75.9 ps to 352.9 and 82.5 ps;
+  it has not been routed.
+- Structure: in run 009's final netlist the 16 scan inputs have two drivers (the port and its port buffer's output)
+  and the cell behind each port is undriven. The flow moved the port to a new net when it added the port buffer,
+  and the written netlist then named the buffer's output after the port. The port now keeps its net (b4067b0); not
+  yet built.
+- Data slew: one 43-pin net (`net10746`) is over 0.32 ns at two pins at SS (0.3202 ns) and 22 at FF (0.333 ns).
+  The repair stage's flavour swaps do not check slew; whether they caused this has not been checked.
+- The repair stage's route of the touched nets stopped twice on scan enable pins without access point (DRT-1231)
+  on nets it had not touched, and was then routed in full from the guides (1 h 38 min). The flow now does that
+  after the first stop. The cause is not known.
+- `make signoff` has not run end to end from a clean checkout of one commit (about six hours with the full route).
+  Run 009's own checks after the sign-off were run by hand, and its hand-off views were written by the steps of
+  `make handoff` called without make: a stray `make handoff NUM_CORES=2` in the build folder had marked every stage
+  stale (the thread count is a stage input) and rebuilt synthesis to the clock tree before it was stopped; the
+  finished block's files were not touched.
+- Size: 78,045 cells finished against about 50,000 (see above).
+- `runs/signoff.csv` holds run 009's figures, written by its sign-off with `--record`; the record check compares
+  later runs with them.
 
 Known weaknesses:
 - One mutant survives (a tracker entry's hint bit stuck at 1). The bit is loaded at allocation and overwritten in
@@ -112,8 +114,9 @@ Known weaknesses:
   grid). A split-cut via stack that would keep M7 to vias alone has not been tried.
 - The scan reorder and its check follow a chain through plain buffers (`BUF*` cells) only. An inverter or a
   delay cell between two chain flops would end the walk early, and the stage then stops on the reorder's check.
-- The repair stage's route stops on a pin without an access point (DRT-1231) and has no way round it yet; taking
-  the wires off the neighbours' nets (777277c) did not help in run 008 and was taken back (a16a098).
+- The clock leaf split (`clock_split.tcl`) halves groups at the median, so an outlying register can get a buffer of
+  its own; it finds the tree builder's dummy loads by their having no load.
+- The repair stage's flavour swaps (`route_vt.tcl`) guard the other timing check but not slew.
 - The bar of 1.4 um between macro pin edges and M5 straps rests on no failure: the detailed route failures that
   first pointed at the straps came from pins off the M4 tracks.
 
@@ -139,7 +142,7 @@ clone of d00f670, most of it in the mutant check.
 | `make sim` | builds the testbench with Verilator and runs every run of design.json |
 | `make fourstate` | short Icarus run: no control output unknown after reset |
 | `make model` | generates, compiles and checks both Murphi models (outside CI, about four minutes) |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | flow stages; each reruns only when its inputs' content changed. `route` runs the detailed route (8 threads), extracts it in a session of its own (`route_extract.tcl`), repairs it (`route_eco.tcl`: flavour swaps first, then buffers and a route of the touched nets only for what the swaps leave), extracts again and makes a last round of swaps (`route_touchup.tcl`) before the fill cells |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | flow stages; each reruns only when its inputs' content changed. `route` runs the detailed route (8 threads), extracts it in a session of its own (`route_extract.tcl`), repairs it (`route_eco.tcl`: flavour swaps first, then buffers for what the swaps leave), routes the touched nets in a session of its own (`route_eco_route.tcl`; after a stop on a pin without access point, the whole block again from the guides), extracts again and makes a last round of swaps (`route_touchup.tcl`) before the fill cells. The thread count is a stage input: giving `NUM_CORES` on make's command line reruns every stage |
 | `make ci-flow` | placement gate: unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies |
 | `make signoff-early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains and routing layers |
@@ -150,11 +153,11 @@ clone of d00f670, most of it in the mutant check.
 | `make layout-picture`, `make routed-picture` | the pictures in doc/ from the placed or the routed database |
 | `make rebuild` | removes build/ results and rebuilds to GDS from the committed files |
 
-`make signoff` takes about five hours and runs outside CI. Its own checks are: the scan shift simulation on the
+`make signoff` takes about six hours and runs outside CI (`make signoff SIGNOFF_RECORD=1` also writes
+`runs/signoff.csv`). Its own checks are: the scan shift simulation on the
 final netlist, the four-state simulation, clock insertion and skew with the macro clock pins at SS on the extracted
 routed block (`make final-check`, which also holds the SLVT share), and the floorplan and scan targets on the routed
-block. In run 007 the scan shift, four-state and floorplan checks passed on the finished block and `make
-final-check` failed on the clock targets.
+block. In run 009 all four passed on the finished block (run by hand after the sign-off, see "What is open").
 
 Build results go to `build/`, which can be a link to a cache folder. Nothing under it is committed.
 
