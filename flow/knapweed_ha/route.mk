@@ -49,6 +49,13 @@ export POST_GLOBAL_ROUTE_TCL = $(ROUTE_LIBRARY)/route_report.tcl
 export ECO_SETUP_MARGIN_PS = 10
 export ECO_HOLD_MARGIN_PS = 10
 export ECO_VT_ROUNDS = 20
+# Slew on the extracted route: the repair buffers every net with a pin over ECO_MAX_SLEW_PS, the kit's Liberty
+# limit of 320 ps less 10%, since sign-off's extraction read 0.333 ns at FF on a 43-pin net where the flow read
+# 0.311 ns (run 009). A slower flavour also slows the edges that a cell drives, so a hold swap leaves a cell whose
+# output net has a pin over ECO_SLEW_GUARD_PS (20% under the Liberty limit, the margin that repair_design keeps
+# as SLEW_MARGIN). On run 009's extracted route the guard held no swap back.
+export ECO_MAX_SLEW_PS = 288
+export ECO_SLEW_GUARD_PS = 256
 
 # Leave out antenna repair, since the kit's technology has no antenna rules. With overflows handed on, its
 # reroute also dropped the global routes that the parasitics estimate needs (EST-0005).

@@ -49,6 +49,10 @@ foreach corner $::env(CORNERS) {
     incr hold_misses
   }
 }
+# Sign-off's extraction read slews up to 7% above the flow's (run 009: 0.333 ns at FF where the flow read
+# 0.311 ns, on one 43-pin net), so the repair counts and mends slew against ECO_MAX_SLEW_PS, under the kit's
+# Liberty limit. The limit holds for this session only; the database keeps no constraints.
+set_max_transition $::env(ECO_MAX_SLEW_PS) [current_design]
 set limits [limit_violations]
 puts "route eco: after the swaps, $limits slew and load violations, hold missed at $hold_misses corners"
 
@@ -62,7 +66,9 @@ if { $hold_misses == 0 && $limits == 0 } {
   global_route {*}$::env(GLOBAL_ROUTE_ARGS)
   global_route -start_incremental
   if { $limits > 0 } {
-    repair_design_helper
+    # No further margin: the tightened limit is the margin, and the flow's 20% would rebuffer hundreds of nets
+    repair_design -slew_margin 0 -cap_margin 0 -verbose
+    puts "route eco: after repair_design, [limit_violations] slew and load violations"
   }
   if { $hold_misses > 0 } {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -setup_margin $::env(ECO_SETUP_MARGIN_PS) -verbose

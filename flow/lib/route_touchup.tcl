@@ -14,6 +14,9 @@ foreach corner $::env(CORNERS) {
 vt_report "repaired route"
 vt_close $::env(ECO_SETUP_MARGIN_PS) $::env(ECO_HOLD_MARGIN_PS) $::env(ECO_VT_ROUNDS)
 vt_report "after the last swaps"
+# Slew is mended before the repair route (route_eco.tcl); what that route and these swaps left is only reported
+set_max_transition $::env(ECO_MAX_SLEW_PS) [current_design]
+puts "route touchup: [sta::max_slew_violation_count] pins over $::env(ECO_MAX_SLEW_PS) ps of slew, left as they are"
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 
 report_stage_timing 5_2_touchup

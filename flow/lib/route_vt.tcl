@@ -59,6 +59,27 @@ proc vt_path_cells { path_end } {
   return $cells
 }
 
+# The worst slew in ps at any corner on the net that an output pin drives, its own pin included
+proc vt_net_slew { pin_name } {
+  set iterm [sta::sta_to_db_pin [sta::find_pin $pin_name]]
+  set net [$iterm getNet]
+  if { $net eq "NULL" } {
+    return 0
+  }
+  set worst 0
+  foreach load [$net getITerms] {
+    set pin [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+    if { $pin eq "NULL" || $pin eq "" } {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if { $slew ne "" && $slew > $worst } {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
 # Worst slack of a corner in ps
 proc vt_worst { corner min_max } {
   return [expr { [sta::worst_slack_scene [sta::find_scene $corner] $min_max] * 1e12 }]
@@ -106,6 +127,7 @@ proc vt_repair { kind corner margin_ps guard_ps max_rounds } {
     }
     set ends {}
     set chosen {}
+    set slew_held 0
     foreach { name pin_name } $candidates {
       set inst [[ord::get_db_block] findInst $name]
       set target [vt_step [[$inst getMaster] getName] $step]
@@ -116,6 +138,10 @@ proc vt_repair { kind corner margin_ps guard_ps max_rounds } {
       if { $other_slack ne "" && $other_slack < $guard_ps } {
         continue
       }
+      if { $step > 0 && [vt_net_slew $pin_name] > $::env(ECO_SLEW_GUARD_PS) } {
+        incr slew_held
+        continue
+      }
       lappend chosen $inst $target
     }
     foreach { inst target } $chosen {
@@ -123,8 +149,8 @@ proc vt_repair { kind corner margin_ps guard_ps max_rounds } {
     }
     set swaps [expr { [llength $chosen] / 2 }]
     incr total $swaps
-    puts [format "vt swap: %s at %s, round %d, %d endpoints under %.1f ps, %d cells swapped, worst %.1f ps" \
-      $kind $corner $round $failing $margin_ps $swaps [vt_worst $corner $delay]]
+    puts [format "vt swap: %s at %s, round %d, %d endpoints under %.1f ps, %d cells swapped, %d held for slew, worst %.1f ps" \
+      $kind $corner $round $failing $margin_ps $swaps $slew_held [vt_worst $corner $delay]]
     if { $swaps == 0 } {
       break
     }
