@@ -116,7 +116,10 @@ Known weaknesses:
   delay cell between two chain flops would end the walk early, and the stage then stops on the reorder's check.
 - The clock leaf split (`clock_split.tcl`) halves groups at the median, so an outlying register can get a buffer of
   its own; it finds the tree builder's dummy loads by their having no load.
-- The repair stage's flavour swaps (`route_vt.tcl`) guard the other timing check but not slew.
+- The repair stage's hold swaps (`route_vt.tcl`) leave a cell whose output net is over 256 ps of slew, but the
+  slew is read before the swap, so a swap can take a net from under 256 ps to some way over it; the 288 ps to which
+  the repair buffers and the Liberty limit of 320 ps stand above. The last round's leftovers over 288 ps are only
+  reported. Setup swaps only speed edges up.
 - The bar of 1.4 um between macro pin edges and M5 straps rests on no failure: the detailed route failures that
   first pointed at the straps came from pins off the M4 tracks.
 
@@ -149,12 +152,13 @@ clone of d00f670, most of it in the mutant check.
 | `make scan-shift` | shifts patterns through every chain of a netlist (`NETLIST=`, the final one by default) |
 | `make signoff` | rebuilds the block from the committed files to GDS, then runs `signoff run` and the project's own checks |
 | `make signoff-checks` | the sign-off part alone: the whole run in both modes, four-state, scan shift, clock and SLVT targets, floorplan |
-| `make handoff` | GDS, netlist, SPEF, SDC, LEF abstract and one Liberty view a corner, in build/handoff |
+| `make handoff` | GDS, netlist, SPEF, SDC, LEF abstract and one Liberty view a corner, in build/handoff. Each corner's view is written in a session of its own (`handoff_view.tcl`) from the block's SDC without its driving cells and output loads, which `write_timing_model` would fold into every arc |
 | `make layout-picture`, `make routed-picture` | the pictures in doc/ from the placed or the routed database |
 | `make rebuild` | removes build/ results and rebuilds to GDS from the committed files |
 
-`make signoff` takes about six hours and runs outside CI (`make signoff SIGNOFF_RECORD=1` also writes
-`runs/signoff.csv`). Its own checks are: the scan shift simulation on the
+`make signoff` takes about six hours and runs outside CI. With `SIGNOFF_RECORD=1` in the environment
+(`SIGNOFF_RECORD=1 make signoff`) it also writes `runs/signoff.csv`; given on make's command line instead, the
+setting would become a stage input like `NUM_CORES`, and a later make call without it would rebuild every stage. Its own checks are: the scan shift simulation on the
 final netlist, the four-state simulation, clock insertion and skew with the macro clock pins at SS on the extracted
 routed block (`make final-check`, which also holds the SLVT share), and the floorplan and scan targets on the routed
 block. In run 009 all four passed on the finished block (run by hand after the sign-off, see "What is open").
