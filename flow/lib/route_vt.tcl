@@ -5,6 +5,16 @@
 
 set ::vt_order {_SL _L _R}
 
+# True when DONT_USE_CELLS names a master
+proc vt_dont_use { name } {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if { [string match $pattern $name] } {
+      return 1
+    }
+  }
+  return 0
+}
+
 # The flavour of a master one step faster (-1) or slower (+1), or "" where there is none or it is not to be used
 proc vt_step { master_name step } {
   if { ![regexp {^(.*_ASAP7_75t)(_SL|_L|_R)$} $master_name -> base suffix] } {
@@ -15,10 +25,12 @@ proc vt_step { master_name step } {
     return ""
   }
   set name $base[lindex $::vt_order $index]
-  foreach pattern $::env(DONT_USE_CELLS) {
-    if { [string match $pattern $name] } {
-      return ""
-    }
+  # DONT_USE_CELLS keeps synthesis and repair off some cells, the scan flops among them, which the flow swaps in
+  # itself. A cell whose own master the list bars may still take another flavour: in run 010 the last hold miss
+  # (4.8 ps at FF) was a scan path from an SDFHx1 that could not be swapped, and as RVT it read +5.7 ps with 91 ps
+  # of setup left at its output.
+  if { [vt_dont_use $name] && ![vt_dont_use $master_name] } {
+    return ""
   }
   if { [[ord::get_db] findMaster $name] eq "NULL" } {
     return ""
