@@ -101,4 +101,14 @@ the standard-cell area in um2. A dash means that the stage was not reached.
      - 0
      - 10,491
 
+   * - 010 clean rebuild and whole sign-off
+     - df93d40, 725ca35 from a clean checkout (``make signoff``)
+     - GDS and whole sign-off (SIGNOFF FAIL: hold at FF by 4.8 ps at one endpoint; stale pending rows)
+     - +19.2 placed; +6.4 after the tree; +5.1 at global route; -31.7 extracted; +13.2 finished; +4.9 at sign-off
+     - 0
+     - -4.8 at FF at sign-off
+     - 0
+     - 0
+     - 10,604
+
 Each run has a record of its own in this folder, titled with the run's number and name.

@@ -51,6 +51,9 @@ step fourstate make fourstate
 step scan-shift make scan-shift NETLIST="$results/6_final.v"
 step final-check make final-check
 step final-floorplan make final-floorplan
+# The placed block's gate also writes the placement column of the stage slack table (3_place_endpoint_slack.tsv);
+# make signoff builds no other step that does (run 010 stopped here without it)
+step placed-check make ci-check
 step stage-slack python3 scripts/stage_slack.py --reports "$(dirname "$results" | sed 's|/results/|/reports/|')/base" \
     --run "make signoff at $(git rev-parse --short HEAD)" --out build/signoff/stage_slack.csv
 

@@ -9,42 +9,42 @@ mesh-stop blocks are meant to take over: a small Tcl library driven by make, on 
 
 ![Routed design](doc/knapweed_ha_routed.png)
 
-The picture is the finished database of run 009, written by `make routed-picture`. Hint macros stand on the west
+The picture is the finished database of run 010, written by `make routed-picture`. Hint macros stand on the west
 side in two rows of two facing pairs, the data macros in the south.
 
-The block is not signed off. Run 009 took run 008's rebuilt block through the repair stage to GDS and ran the whole
-sign-off in both modes: SIGNOFF FAIL, 25 checks passed, with setup and hold met at every corner in both modes, DRC,
-LVS, the equivalence check, the RTL check, the gate-level bench and IR drop passing. Three checks miss: clock slew
-behind the tracker entries' payload gates (open, listed), the netlist structure at the 16 scan inputs (a flow error
-in writing the port buffers, mended since, listed) and data slew on one net (listed). Each miss is in
+The block is not signed off. Run 010 was `make signoff` from a clean checkout of 725ca35: it built the block from the
+committed files to GDS and ran the whole sign-off in both modes and the project's own checks. SIGNOFF FAIL, 24
+checks passed: hold misses at FF by 4.8 ps at one endpoint of 21,351, in both modes (listed, mended in the flow
+since, not yet built); the other three failing checks fail only on pending rows that nothing fails under any more
+(netlist structure, data slew and clock slew, all cleared by this run and since removed). Setup is met at every
+corner in both modes; DRC, LVS, the equivalence check, the RTL check, the gate-level bench and IR drop pass. Of the
+project's own checks, clock skew with the macro pins misses (86.1 ps against 80, listed). Each miss is in
 `signoff/pending` with its figure, and below.
 
 ## Targets and results
 
-Figures are from the run record "009 Repair route and whole sign-off" in `runs/`: the sign-off (`signoff run`,
-both modes) on run 009's GDS, and the flow's own reports, at SS (0.63 V, 100 C) with 5% OCV, 35 ps setup and 8 ps
-hold uncertainty unless a row names another corner. Run 009 used run 008's checkout and build folder, which run 008
-had laid clean at 1c7ecc9 and built from c552330 for the clock tree on; run 009 moved it to adab7d9 and 23ea6f8 for
-the repair stage's route, and no earlier stage's inputs changed. The flow has changed since (the clock leaf split
-of 2455134 and the scan port fix of b4067b0), and `make signoff` has not reproduced these figures from a clean
-checkout.
+Figures are from the run record "010 Clean rebuild and whole sign-off" in `runs/`: `make signoff` from a clean
+checkout of 725ca35 (with `SIGNOFF_RECORD=1`), that is the sign-off (`signoff run`, both modes) on run 010's GDS
+and the flow's own reports, at SS (0.63 V, 100 C) with 5% OCV, 35 ps setup and 8 ps hold uncertainty unless a row
+names another corner. The flow has changed since in the flavour swaps (9bebde7) and the sign-off step list, not yet
+built.
 
 | Target | Limit | Result | State |
 |---|---|---|---|
-| Core clock, setup | 1.25 ns | sign-off WNS +12.4 ps at SS, +162.0 ps at TT, +232.9 ps at FF (functional mode); +5,753 ps in shift mode at SS; TNS 0. Flow: +19.2 ps after placement, +5.8 ps after the tree, +7.4 ps at global route, +13.8 ps finished | met |
-| Hold | 8 ps uncertainty | sign-off WNS +8.0 ps at FF, +17.8 ps at TT, +28.9 ps at SS, the same in shift mode | met |
-| Clock insertion delay, with macro clock pins | 350 ps | 326.6 ps on the final SPEF at SS (`make final-check`'s measure); 350.7 ps after the tree, 346.6 ps at global route | met |
-| Clock skew, with macro clock pins | 80 ps | 68.8 ps on the final SPEF at SS (65.0 ps over registers alone) | met |
-| Slew | 0.32 ns data, 60 ps clock | data: 2 pins over at SS (worst 0.3202 ns) and 22 at FF (worst 0.333 ns), all on one 43-pin net; clock: 127 register clock pins over 60 ps at TT, worst 110.4 ps (144 at SS, worst 111.8 ps) | missed, listed |
-| Function of the finished netlist | equal to the synthesized netlist and the RTL | equivalence and RTL checks pass; gate-level bench 24 of 24 runs; scan shift through all 16 chains passes; structure check: 16 scan inputs with two drivers and an undriven cell behind each (a netlist writing error of the flow, mended at b4067b0) | structure missed, listed |
-| Size | about 50,000 cells as placed | 67,236 synthesized, 78,045 finished | open, see below |
+| Core clock, setup | 1.25 ns | sign-off WNS +4.9 ps at SS, +146.6 ps at TT, +210.3 ps at FF (functional mode); +5,757 ps in shift mode at SS; TNS 0. Flow: +19.2 ps after placement, +6.4 ps after the tree, +5.1 ps at global route, -31.7 ps extracted before repair, +13.2 ps finished | met |
+| Hold | 8 ps uncertainty | sign-off WNS -4.8 ps at FF (1 of 21,351 endpoints, a scan path between two flops), +7.7 ps at TT, +23.5 ps at SS, the same in shift mode | missed, listed |
+| Clock insertion delay, with macro clock pins | 350 ps | 344.9 ps on the final SPEF at SS (`make final-check`'s measure); 350.7 ps after the tree, 352.9 ps at global route | met |
+| Clock skew, with macro clock pins | 80 ps | 86.1 ps on the final SPEF at SS, over registers alone too; sign-off's port register skew 34.0 ps (limit 62.5) | missed, listed |
+| Slew | 0.32 ns data, 60 ps clock | data: no pin over at any corner; clock: worst register clock pin 55.0 ps at TT | met |
+| Function of the finished netlist | equal to the synthesized netlist and the RTL | equivalence, RTL and structure checks pass; gate-level bench 24 of 24 runs; scan shift through all 16 chains passes | met |
+| Size | about 50,000 cells as placed | 67,236 synthesized, 78,680 finished | open, see below |
 | Tracker depth | 32 to 48 | 32 | the legal depth nearest the cell target |
-| Starting utilization | 53% | 53.2% on the frozen outline; 58.2% finished with the macros | met |
+| Starting utilization | 53% | 53.2% on the frozen outline; 58.6% finished with the macros | met |
 | Outline | 1.4 times taller than wide | die 145.584 x 203.040 um, core 143.424 x 200.880 um (28,811 um2), 1.401 | met, fixed at RTL freeze |
-| SLVT share | at most 35% of cells | 16.7% at synthesis, 10.7% finished | met |
+| SLVT share | at most 35% of cells | 16.7% at synthesis, 11.4% finished | met |
 | Scan | 16 chains of at most 1,000 flops, one for `pclk` | 16 chains, longest 677, `pclk` chain 62, shifted on the final netlist | met |
-| Routing | no overflow, clean DRC | no global route overflow; 0 router violations; sign-off DRC clean; 745,289 um of wire, 946,042 vias | met |
-| Static IR drop | 3% per rail | 0.87% (5.5 mV) at SS, with 1.2 mW per hint macro and 2.5 mW per data macro and the workload's activity | met |
+| Routing | no overflow, clean DRC | no global route overflow; 0 router violations; sign-off DRC clean; 755,609 um of wire, 955,077 vias | met |
+| Static IR drop | 3% per rail | 0.86% (5.4 mV, VSS) and 0.72% (VDD) at SS, with 1.2 mW per hint macro and 2.5 mW per data macro and the workload's activity | met |
 | cycles per line | at most 2.0 | 2.0 | met |
 | cycles per request, peak | at most 1.0 | 1.0 | met |
 | Memory latency | at most 4 | 3 | met |
@@ -55,7 +55,7 @@ checkout.
 The size is about 1.35 times the plan's target at the smallest legal depth. Each tracker entry costs about 1,250
 cells, and the part that does not scale with depth is about 29,000 cells, so no legal depth reaches 50,000. The depth
 trials are in the run record "001 Trial synthesis and tracker depth". Placement repair, the clock tree and hold
-repair take the 67,236 synthesized cells to 78,045.
+repair take the 67,236 synthesized cells to 78,680 (run 010).
 
 The block is flat, so flat timing across a hierarchy does not apply to it.
 
@@ -69,29 +69,24 @@ change needs a reason from a report, a review or a failing test.
 
 Each miss stands in `signoff/pending` with its figure.
 
-- Clock slew: 127 register clock pins over 60 ps at TT in run 009's sign-off (worst 110.4 ps), all behind the
-  tracker entries' payload gates. The tree builder does not cluster a clock net of 200 registers or fewer, so behind
-  each payload gate (101 registers) it ends its H-tree on eight buffers, each driving registers spread up to 90 um.
-  The flow now splits every register leaf that spreads over 40 um into groups within 35 um with a buffer each
-  (`clock_split.tcl`, 2455134). On a trial from run 008's placement it took the register clock pins over 35 ps of
-  estimated slew from 530 to 2, and insertion and skew at global route from 346.6 and 75.9 ps to 352.9 and 82.5 ps;
-  it has not been routed.
-- Structure: in run 009's final netlist the 16 scan inputs have two drivers (the port and its port buffer's output)
-  and the cell behind each port is undriven. The flow moved the port to a new net when it added the port buffer,
-  and the written netlist then named the buffer's output after the port. The port now keeps its net (b4067b0); not
-  yet built.
-- Data slew: one 43-pin net (`net10746`) is over 0.32 ns at two pins at SS (0.3202 ns) and 22 at FF (0.333 ns).
-  The repair stage's flavour swaps do not check slew; whether they caused this has not been checked.
-- The repair stage's route of the touched nets stopped twice on scan enable pins without access point (DRT-1231)
-  on nets it had not touched, and was then routed in full from the guides (1 h 38 min). The flow now does that
-  after the first stop. The cause is not known.
-- `make signoff` has not run end to end from a clean checkout of one commit (about six hours with the full route).
-  Run 009's own checks after the sign-off were run by hand, and its hand-off views were written by the steps of
-  `make handoff` called without make: a stray `make handoff NUM_CORES=2` in the build folder had marked every stage
-  stale (the thread count is a stage input) and rebuilt synthesis to the clock tree before it was stopped; the
-  finished block's files were not touched.
-- Size: 78,045 cells finished against about 50,000 (see above).
-- `runs/signoff.csv` holds run 009's figures, written by its sign-off with `--record`; the record check compares
+- Hold at FF: -4.8 ps at one endpoint in both modes (run 010), the scan path from
+  `u_tracker.g_entry[14].u_entry.close_select` straight to `u_tracker.g_entry[12].u_entry.op[1]`'s scan input. The
+  capturing flop is clocked 36 ps later, through its entry's payload gate and a leaf split buffer. The repair
+  route had rerouted every net, and the last flavour swaps could not slow the launching flop, since
+  `DONT_USE_CELLS` (which keeps synthesis and repair off the scan flops) barred its other flavours. The swaps may
+  now move such cells (9bebde7); read by hand on run 010's block, that flop as RVT gives +5.7 ps with 91 ps of setup
+  left. Not yet built.
+- Clock skew with the macro pins: 86.1 ps at SS on the final SPEF (`make final-check`, limit 80; run 009: 68.8 ps).
+  The leaf split (`clock_split.tcl`) that cleared the clock slew miss adds its buffers after the clock balance, and
+  the latest register (`entry_addr[687]`, 344.9 ps) sits behind one. Not yet mended: the balance has to see the
+  split buffers.
+- The repair stage's route of the touched nets stops on `entry_addr[542]`'s scan enable pin without access point
+  (DRT-1231) in every run (008, 009 and 010), on a net it did not touch and a flop whose neighbours did not move,
+  and the flow then routes every net again from the guides (1 h 49 min in run 010). The cause is not known.
+- Size: 78,680 cells finished against about 50,000 (see above).
+- `make signoff` in run 010 stopped at the stage slack table, since the placed block's gate that writes its
+  placement column had not run; it was run by hand after, and the sign-off step list now includes it.
+- `runs/signoff.csv` holds run 010's figures, written by its sign-off with `--record`; the record check compares
   later runs with them.
 
 Known weaknesses:
@@ -151,7 +146,7 @@ clone of d00f670, most of it in the mutant check.
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains and routing layers |
 | `make scan-shift` | shifts patterns through every chain of a netlist (`NETLIST=`, the final one by default) |
 | `make signoff` | rebuilds the block from the committed files to GDS, then runs `signoff run` and the project's own checks |
-| `make signoff-checks` | the sign-off part alone: the whole run in both modes, four-state, scan shift, clock and SLVT targets, floorplan |
+| `make signoff-checks` | the sign-off part alone: the whole run in both modes, four-state, scan shift, clock and SLVT targets, floorplan, the placed block's gate and the stage slack table |
 | `make handoff` | GDS, netlist, SPEF, SDC, LEF abstract and one Liberty view a corner, in build/handoff. Each corner's view is written in a session of its own (`handoff_view.tcl`) from the block's SDC without its driving cells and output loads, which `write_timing_model` would fold into every arc |
 | `make layout-picture`, `make routed-picture` | the pictures in doc/ from the placed or the routed database |
 | `make rebuild` | removes build/ results and rebuilds to GDS from the committed files |
@@ -161,7 +156,8 @@ clone of d00f670, most of it in the mutant check.
 setting would become a stage input like `NUM_CORES`, and a later make call without it would rebuild every stage. Its own checks are: the scan shift simulation on the
 final netlist, the four-state simulation, clock insertion and skew with the macro clock pins at SS on the extracted
 routed block (`make final-check`, which also holds the SLVT share), and the floorplan and scan targets on the routed
-block. In run 009 all four passed on the finished block (run by hand after the sign-off, see "What is open").
+block, then the placed block's gate and the stage slack table. In run 010 the four-state and scan shift
+simulations and the floorplan check passed, and the clock check missed skew (see "What is open").
 
 Build results go to `build/`, which can be a link to a cache folder. Nothing under it is committed.
 
