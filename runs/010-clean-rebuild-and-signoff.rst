@@ -138,8 +138,10 @@ The steps of ``scripts/signoff.sh`` after the sign-off:
 - ``make final-check`` on the final SPEF at SS: FAIL. Insertion 344.9 ps (limit 350) passes; skew 86.1 ps over
   registers and macros (limit 80) misses. The latest register, ``entry_addr[687]$_DFFE_PP_`` at 344.9 ps, is clocked
   through the leaf split buffer ``clksplit_14613``; the earliest is ``u_databuf.writeback_beat$_SDFFE_PP0P_`` at
-  258.8 ps; macro clock pins lie from 293.5 to 328.9 ps. The clock balance runs before the leaf split in the clock
-  tree stage, so it does not see the split buffers. SLVT share 11.4% (limit 35%) passes. Setup WNS +16.3 ps.
+  258.8 ps; macro clock pins lie from 293.5 to 328.9 ps. The clock balance runs after the leaf split in the clock
+  tree stage, but it can only take out the tree builder's delay buffers or pad clock gates: its log says the
+  earliest register is behind no clock gate and no balance buffer is left to take out (74.2 ps over registers on
+  placement parasitics after it). SLVT share 11.4% (limit 35%) passes. Setup WNS +16.3 ps.
 - floorplan and scan targets on the finished block: 32 of 32 pass.
 - stage slack table: FAIL, since ``3_place_endpoint_slack.tsv`` was missing. Only the placed block's gate
   (``make ci-check``) writes it, and ``make signoff`` had not run that gate. ``make ci-check`` and the table's script
@@ -163,5 +165,5 @@ Changes after this run
   flop of the hold miss as RVT, the finished block reads +5.7 ps of hold at FF there and 91 ps of setup at its
   output (read by hand, not built).
 - ``scripts/signoff.sh`` runs the placed block's gate before the stage slack table.
-- Not yet mended: the clock balance does not see the leaf split buffers, and the repair route's first attempt
-  stops on the same pin in every run.
+- Not yet mended: the clock balance cannot delay an early register that is behind no clock gate, and the repair
+  route's first attempt stops on the same pin in every run.

@@ -77,9 +77,10 @@ Each miss stands in `signoff/pending` with its figure.
   now move such cells (9bebde7); read by hand on run 010's block, that flop as RVT gives +5.7 ps with 91 ps of setup
   left. Not yet built.
 - Clock skew with the macro pins: 86.1 ps at SS on the final SPEF (`make final-check`, limit 80; run 009: 68.8 ps).
-  The leaf split (`clock_split.tcl`) that cleared the clock slew miss adds its buffers after the clock balance, and
-  the latest register (`entry_addr[687]`, 344.9 ps) sits behind one. Not yet mended: the balance has to see the
-  split buffers.
+  The leaf split (`clock_split.tcl`) that cleared the clock slew miss put the latest register (`entry_addr[687]`,
+  344.9 ps) behind one of its buffers. The clock balance runs after the split, but it can only take out the tree
+  builder's delay buffers or pad clock gates, and the earliest register (`u_databuf.writeback_beat`, 258.8 ps) is
+  behind no clock gate. Not yet mended.
 - The repair stage's route of the touched nets stops on `entry_addr[542]`'s scan enable pin without access point
   (DRT-1231) in every run (008, 009 and 010), on a net it did not touch and a flop whose neighbours did not move,
   and the flow then routes every net again from the guides (1 h 49 min in run 010). The cause is not known.
