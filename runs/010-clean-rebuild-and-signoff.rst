@@ -163,7 +163,9 @@ Changes after this run
 
 - 9bebde7 lets the flavour swaps move the scan flops too, which ``DONT_USE_CELLS`` had barred: with the launching
   flop of the hold miss as RVT, the finished block reads +5.7 ps of hold at FF there and 91 ps of setup at its
-  output (read by hand, not built).
+  output. The swaps of 9bebde7 (``vt_close`` with the flow's margins), run by hand on the finished block and its
+  final SPEF without writing it back, made 24 swaps: hold +5.7 ps at FF and +31.4 ps at SS, setup +13.2 ps at SS
+  unchanged. Not built in a run, and no sign-off has read it.
 - ``scripts/signoff.sh`` runs the placed block's gate before the stage slack table.
 - Not yet mended: the clock balance cannot delay an early register that is behind no clock gate, and the repair
   route's first attempt stops on the same pin in every run.
