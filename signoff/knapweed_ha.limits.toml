@@ -2,7 +2,7 @@
 kind = "block"
 kit = "asap7"
 
-# planned size is about 50,000 cells as placed; this is the ceiling at twice that
+# ceiling at twice the first estimate of about 50,000 cells as placed
 cells = 100000
 
 [limits]
@@ -93,3 +93,8 @@ max = 4
 [[goal]]
 figure = "bench_snoop_latency_cycles"
 max = 5
+
+# outline fixed at RTL freeze: die 145.584 x 203.040 um from 53% starting utilization, 1.4 times taller than wide
+[[goal]]
+figure = "die_area_um2"
+max = 29560
