@@ -196,9 +196,19 @@ module ha_combiner
     end
   end
 
+  // Start the checks at the first reset, since the state before it is arbitrary. The flag drives only
+  // the assertions, so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check that the mesh takes only what it was offered
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset_seen && !reset) begin
       assert ((head_take & ~head_useful) == '0) else $error("mesh took a beat that was not offered");
       assert ((head_take & write_win) == '0) else $error("beat both sent and written");
     end

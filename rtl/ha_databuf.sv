@@ -115,9 +115,19 @@ module ha_databuf
       .read_data  (read_data[b])
     );
 
+    // Start the checks at the first reset, since the state before it is arbitrary. The flag drives only
+    // the assertions, so synthesis removes it.
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        reset_seen <= 1'b1;
+      end
+    end
+
     // Check that a full register is never loaded
     always_ff @(posedge clk) begin
-      if (!reset) begin
+      if (reset_seen && !reset) begin
         assert (!(write_load[b] && held_valid[b])) else $error("buffer write register %0d overrun", b);
       end
     end

@@ -402,9 +402,19 @@ module ha_entry
     can_close = can_close & ~write_pending & ~close_select;
   end
 
+  // Start the checks at the first reset, since the state before it is arbitrary. The flag drives only
+  // the assertions, so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the entry's invariants
   always_ff @(posedge clk) begin
-    if (!reset && open) begin
+    if (reset_seen && !reset && open) begin
       assert (!(waiting && decided)) else $error("entry %0d decided while waiting", INDEX);
       assert (!(alloc)) else $error("entry %0d allocated while open", INDEX);
     end

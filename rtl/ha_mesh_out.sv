@@ -305,9 +305,19 @@ module ha_mesh_out
   assign ack_valid = ack_head_valid & ack_expect[ack_htid];
   assign ack_drop = ack_head_valid & ~ack_expect[ack_htid];
 
+  // Start the checks at the first reset, since the state before it is arbitrary. The flag drives only
+  // the assertions, so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check that a line starts only from a free engine
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset_seen && !reset) begin
       assert (!(start_cut && start_line)) else $error("two lines started at once");
     end
   end

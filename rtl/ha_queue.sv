@@ -99,9 +99,19 @@ module ha_queue #(
     end
   end
 
+  // Start the checks at the first reset, since the state before it is arbitrary. The flag drives only
+  // the assertions, so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check for overflow and underflow
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset_seen && !reset) begin
       assert (!(pop && !head_valid)) else $error("queue popped while empty");
       assert (count_kept <= (POINTER_W + 1)'(DEPTH)) else $error("queue overflow");
     end

@@ -416,9 +416,19 @@ module ha_tracker
   assign hint_slot_sibling[0] = sibling[hint_slot_htid[0][INDEX_W-1:0]];
   assign hint_slot_sibling[1] = sibling[hint_slot_htid[1][INDEX_W-1:0]];
 
+  // Start the checks at the first reset, since the state before it is arbitrary. The flag drives only
+  // the assertions, so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check that one entry at most wakes, and that the close picks an open entry
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset_seen && !reset) begin
       assert ((wake & (wake - 1'b1)) == '0) else $error("several entries woken by one close");
       assert ((close_select & ~open) == '0) else $error("closing an entry that is not open");
     end
