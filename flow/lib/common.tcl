@@ -120,3 +120,47 @@ proc check_supplies {} {
   }
   puts "common: every supply pin is connected"
 }
+
+# Write the setup slack of every timed endpoint at one corner, for the stage margin table
+# The count of older callers is accepted and ignored, so that no endpoint drops out of a stage's table.
+proc write_endpoint_slack {stage scene {count 0}} {
+  set file $::env(REPORTS_DIR)/${stage}_endpoint_slack.tsv
+  sta::find_requireds
+
+  # Take each endpoint's worst late path at the corner
+  set rows {}
+  set untimed 0
+  foreach pin [sta::endpoints] {
+    set vertex [lindex [$pin vertices] 0]
+    set worst ""
+    foreach edge {rise fall} {
+      set paths [$vertex path_iterator $edge max]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ (\S+) } [$path tag] -> path_scene] || $path_scene ne $scene} {
+          continue
+        }
+        # Leave out the infinite slack of a path that ends at no check
+        set slack [$path slack]
+        if {$slack < 1e-3 && ($worst eq "" || $slack < $worst)} {
+          set worst $slack
+        }
+      }
+      $paths finish
+    }
+    if {$worst eq ""} {
+      incr untimed
+    } else {
+      lappend rows [list [get_full_name $pin] [expr {$worst * 1e12}]]
+    }
+  }
+
+  # Write them from the worst up
+  set handle [open $file w]
+  puts $handle "endpoint\tslack_ps"
+  foreach row [lsort -real -index 1 $rows] {
+    puts $handle [format "%s\t%.1f" {*}$row]
+  }
+  close $handle
+  puts "common: [llength $rows] endpoint slacks at $scene written to $file, $untimed endpoints untimed there"
+}
