@@ -24,9 +24,11 @@ def read_stage(path):
         if header != ["endpoint", "slack_ps"]:
             fail(f"{path} has no endpoint and slack header")
         for number, row in enumerate(rows, 2):
-            if len(row) != 2:
+            try:
+                endpoint, slack = row
+                slacks[endpoint] = float(slack)
+            except ValueError:
                 fail(f"{path}:{number} is not an endpoint and a slack")
-            slacks[row[0]] = float(row[1])
     if not slacks:
         fail(f"{path} holds no endpoints")
     return slacks
@@ -40,21 +42,30 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    # Read each stage's worst endpoints
-    stages = {name: read_stage(os.path.join(args.reports, f"{stem}_endpoint_slack.tsv")) for name, stem in STAGES}
-    for name, slacks in stages.items():
-        print(f"stage slack: {name}, {len(slacks)} endpoints, worst {min(slacks.values()):.1f} ps")
+    # Read every endpoint of each stage
+    stages = {}
+    for name, stem in STAGES:
+        stages[name] = read_stage(os.path.join(args.reports, f"{stem}_endpoint_slack.tsv"))
+        print(f"stage slack: {name}, {len(stages[name])} endpoints, worst {min(stages[name].values()):.1f} ps")
 
-    # Keep the worst endpoints at sign-off and their slack at every stage
+    # Take the worst endpoints at sign-off, which every stage must hold
+    if len(stages["final"]) < args.count:
+        fail(f"sign-off holds {len(stages['final'])} endpoints, fewer than {args.count}")
     final = sorted(stages["final"].items(), key=lambda item: item[1])[:args.count]
+    for name, _ in STAGES:
+        missing = [endpoint for endpoint, _ in final if endpoint not in stages[name]]
+        if missing:
+            fail(f"{name} lacks {len(missing)} of the worst {args.count} endpoints at sign-off, "
+                 f"such as {missing[0]}")
+
+    # Write their slack at every stage
     with open(args.out, "w", newline="") as handle:
         handle.write(f"# Written by scripts/stage_slack.py from the endpoint slack reports of {args.run}; "
-                     "setup slack at SS in ps, empty where an endpoint was not among a stage's worst\n")
+                     "setup slack at SS in ps\n")
         writer = csv.writer(handle)
         writer.writerow(["endpoint"] + [name for name, _ in STAGES])
         for endpoint, _ in final:
-            writer.writerow([endpoint] + [f"{stages[name][endpoint]:.1f}" if endpoint in stages[name] else ""
-                                          for name, _ in STAGES])
+            writer.writerow([endpoint] + [f"{stages[name][endpoint]:.1f}" for name, _ in STAGES])
     print(f"stage slack: wrote {len(final)} endpoints to {args.out}")
 
 
