@@ -1,0 +1,204 @@
+Knapweed-HA stage margins
+=========================
+
+The Knapweed-HA flow times setup at SS (0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty) at four points: after
+placement (``3_place``), after the clock tree and its repair (``4_cts``), after global route and its repair
+(``5_1_grt``), and on the finished block with its extracted parasitics (``6_final``, the final check, which stands
+for sign-off here). Each point writes the setup slack of every timed endpoint to
+``reports/<stage>_endpoint_slack.tsv``. Placement, the tree and global route time estimated wires, and their slack
+overstates the slack that the endpoint will have at sign-off. The margin of a stage is that overstatement in ps.
+You read a stage's slack less its margin as a prediction of the sign-off slack.
+
+Definition
+----------
+
+For each of the 200 endpoints with the least setup slack at sign-off, the excess at a stage is its slack at that
+stage less its slack at sign-off. The prediction is the stage slack less the stage margin, and the miss is the
+prediction less the sign-off slack, which is the excess less the margin. The specification's target is that at each
+of the three stages the miss is at most 40 ps either way for at least 90% of the 200 endpoints.
+
+A stage's margin is the whole number of ps that, applied to every fit run, gives the largest share of endpoints
+within 40 ps in the run where that share is smallest. Where several values tie, the middle one is taken. A median of
+the excess would centre the prediction on the typical endpoint, but here the spread is wide, and the margin that
+serves the worst run best meets the target wherever any single margin can.
+
+Fit runs
+--------
+
+The margins are fitted to runs 007, 009 and 010. When those runs were made, each stage wrote only its worst 500
+endpoints, so the stage tables leave out many of the worst endpoints at sign-off (264, 244 and 366 empty cells in the
+three runs' stage slack tables). Every endpoint of the three stages was therefore timed again from the databases
+that each run left behind, in a session of its own with two threads, at SS, through the flow's own writer:
+
+- placement: ``3_place.odb`` with the run's committed ``constraints/func.sdc`` and placement parasitics, as the
+  placed block's gate times it;
+- after the tree: ``4_cts.odb`` with the stage's written SDC, propagated clocks, clock wires on M5 and placement
+  parasitics. For run 010 the committed SDC read again with the tree built gave the same slack at every endpoint;
+- global route: ``5_1_grt.odb`` with the stage's written SDC, propagated clocks and global route parasitics.
+
+On the 500 endpoints that each run's own report holds, the new slack equals the reported one in all nine tables
+(4,500 endpoints; two differ by 0.1 ps). The sign-off slack is the final check's report of each run, whose worst 500
+endpoints hold the worst 200. Each session found 32,459 timed endpoints, scan enables and scan inputs included,
+since the flow leaves ``scan_en`` free. After the tree, 265 more endpoints (273 in runs 009 and 010) are untimed:
+outputs of clock inverters and buffers with nothing behind them.
+
+Note that run 009's tree database is the rebuild at two threads described in the run record "009 Repair route and
+whole sign-off", and not the tree under that run's routed block. Its placement database, rebuilt the same way,
+gives exactly the slack of the original placement report at all 500 endpoints that the report holds.
+
+Derivation
+----------
+
+The excess over the worst 200 endpoints at sign-off, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - Median
+     - 5th percentile
+     - 95th percentile
+   * - 007
+     - placement
+     - 43.6
+     - 1.4
+     - 81.3
+   * - 007
+     - tree
+     - 33.5
+     - -8.4
+     - 59.5
+   * - 007
+     - global route
+     - -1.3
+     - -17.0
+     - 19.7
+   * - 009
+     - placement
+     - 33.9
+     - -2.6
+     - 138.8
+   * - 009
+     - tree
+     - 10.1
+     - -18.9
+     - 54.0
+   * - 009
+     - global route
+     - 1.1
+     - -12.9
+     - 35.5
+   * - 010
+     - placement
+     - 62.0
+     - -5.2
+     - 130.8
+   * - 010
+     - tree
+     - 26.5
+     - -15.2
+     - 72.1
+   * - 010
+     - global route
+     - -0.4
+     - -27.4
+     - 24.9
+
+To meet the target, 90% of a run's excess must fit in a window 80 ps wide. At global route it fits easily. After
+the tree the band from the 5th to the 95th percentile is 68 to 87 ps wide, and at placement 80 to 141 ps. The share
+within 40 ps for some margins, in runs 007, 009 and 010:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Margin (ps)
+     - Share within 40 ps (%)
+   * - placement
+     - 30, 40, 44, 49, 60
+     - 90.5/72.0/56.0, 90.5/68.5/56.0, 88.5/61.0/57.5, 87.5/60.0/59.0, 77.0/51.5/64.5
+   * - tree
+     - 20, 26, 30, 34, 40
+     - 95.0/92.5/85.5, 97.0/91.0/86.0, 95.0/89.5/85.5, 92.5/86.5/87.5, 89.5/81.5/84.5
+   * - global route
+     - 0, 2, 5, 10, 20
+     - 99.5/99.5/99.5, 99.5/99.5/100.0, 99.5/99.5/99.0, 99.5/99.5/96.0, 99.0/98.5/90.0
+
+44, 26 and -0.2 ps are the medians of the three runs' excess taken together. The margins below follow from the
+definition: 49 ps is the only best value at placement and 34 ps after the tree, and at global route every value from
+0 to 4 ps gives the same shares.
+
+Margins
+-------
+
+The margins are kept in ``flow/knapweed_ha/stage_margins.csv``, which the generator reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Report
+     - Margin (ps)
+     - Share within 40 ps, runs 007/009/010 (%)
+     - Worst miss, runs 007/009/010 (ps)
+   * - placement
+     - ``3_place``
+     - 49
+     - 87.5/60.0/59.0
+     - +144.1/+126.9/+96.5
+   * - after the tree
+     - ``4_cts``
+     - 34
+     - 92.5/86.5/87.5
+     - +56.5/-60.6/-69.4
+   * - global route
+     - ``5_1_grt``
+     - 2
+     - 99.5/99.5/100.0
+     - +59.7/+48.0/-39.8
+
+These figures come from the fit runs themselves, so they check the derivation and do not measure the target. They
+are in ``runs/stage-margins-fit.csv``, written by ``scripts/stage_margin.py``. On the fit runs the target is met at
+global route and missed at placement and after the tree, and no single margin meets it there. Fitted to run 010
+alone, the best share would be 65% at placement and 88.5% after the tree.
+
+At placement the clocks are ideal, and every worst miss there is a clock gate enable
+(``u_payload_gate.u_icg/ENA`` of a tracker entry). Among the worst 200, those enables have 50 to 193 ps of excess at
+placement and a median excess of -6.6 to 19.1 ps after the tree, so they lose their slack when the tree is built. The
+registers spread widely too: the ``head_data`` registers of run 010 alone span 121 ps of excess at placement and
+98 ps after the tree. The worst endpoints at sign-off, on the other hand, lie in a narrow band (16.3 to 46.9 ps in
+run 010), after the repair on the extracted route took the block's setup slack from -31.7 to +13.2 ps.
+
+Measuring the target
+--------------------
+
+The target is measured on the release run, from the flow's own reports of that run. Run the flow to the finished
+block and its final check (``make final-check``, which writes ``6_final_endpoint_slack.tsv``) and the placed block's
+gate (``make ci-check``, which writes ``3_place_endpoint_slack.tsv``), then::
+
+    make stage-margin
+
+It writes ``build/signoff/stage_margin.csv`` with, for each stage, the margin, the median excess, how many of the
+worst 200 endpoints at sign-off are predicted within 40 ps and the worst miss. It fails when a stage predicts fewer
+than 90% of them within 40 ps, and also when a report is missing, a line cannot be read, or a stage's report lacks
+an endpoint of the worst 200. ``scripts/stage_slack.py``, which writes the stage slack table, fails in the same way
+on a missing endpoint.
+
+The generator's own checks take under a second and need no database::
+
+    make margin-cases
+
+A good case (``tests/cases/margin_good``) must pass. A case in which the tree stage predicts 8 of 10 endpoints
+(``tests/cases/margin_miss``) must fail with that miss, and copies of the good case with a dropped endpoint, an
+unreadable slack, a missing report, a margins file without global route, and too few endpoints at sign-off must each
+fail with their own message.
+
+Margins in repair
+-----------------
+
+A stage's repair aims at sign-off when its setup margin is the stage's margin, since an endpoint repaired to that
+slack is predicted to reach zero at sign-off. In runs 007 to 010 the flow repaired setup before placement, after the
+tree and at global route with ``SETUP_SLACK_MARGIN`` at 5 ps, and had no setup repair at placement. The margins were
+measured on that flow. A repair to a larger margin changes which endpoints end up worst, so the margins must be
+measured again on the run that uses them.
