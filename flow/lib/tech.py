@@ -120,6 +120,9 @@ def main():
     parser.add_argument("--bottom-clock-layer", default="M4")
     parser.add_argument("--top-supply-layer", default="M9")
     parser.add_argument("--layer-adjustment", type=float)
+    parser.add_argument("--rc-set", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "tech",
+                                                         "asap7_layer_rc.tcl"),
+                        help="the layer RC set, which replaces the kit's setRC.tcl")
     parser.add_argument("--rc-table", help="CSV of layer,resistance,capacitance that replaces the kit's values")
     args = parser.parse_args()
 
@@ -159,20 +162,40 @@ def main():
     generated_adjustment = adjustment if args.layer_adjustment is None else args.layer_adjustment
     tighter("global route layer adjustment", generated_adjustment, adjustment)
 
-    # Check the RC of every signal layer and wire kind
+    # Check the RC of every signal layer, wire kind and via
+    rc_set = os.path.normpath(args.rc_set)
+    print(f"tech: layer RC from {rc_set}")
+    set_layers, set_vias, set_wires = kit_rc(rc_set)
     table = read_rc_table(args.rc_table) if args.rc_table else {}
     generated_rc = {}
     for layer in layers[:top + 1]:
         if layer not in layer_rc:
             problems.append(f"{layer} carries signals, but the kit gives it no RC")
             continue
-        generated_rc[layer] = table.get(layer, layer_rc[layer])
+        if layer not in set_layers:
+            problems.append(f"{layer} carries signals, but {rc_set} gives it no RC")
+            continue
+        generated_rc[layer] = table.get(layer, set_layers[layer])
         tighter(f"{layer} resistance", generated_rc[layer][0], layer_rc[layer][0])
         tighter(f"{layer} capacitance", generated_rc[layer][1], layer_rc[layer][1])
-    generated_wire = {kind: table.get(kind, value) for kind, value in wire_rc.items()}
-    for kind, value in generated_wire.items():
-        tighter(f"{kind} wire resistance", value[0], wire_rc[kind][0])
-        tighter(f"{kind} wire capacitance", value[1], wire_rc[kind][1])
+    generated_wire = {}
+    for kind, value in wire_rc.items():
+        if kind not in set_wires:
+            problems.append(f"{rc_set} gives no {kind} wire RC")
+            continue
+        generated_wire[kind] = table.get(kind, set_wires[kind])
+        tighter(f"{kind} wire resistance", generated_wire[kind][0], value[0])
+        tighter(f"{kind} wire capacitance", generated_wire[kind][1], value[1])
+    generated_via = {}
+    for via, res in via_rc.items():
+        if via not in set_vias:
+            problems.append(f"{rc_set} gives no resistance for {via}")
+            continue
+        generated_via[via] = set_vias[via]
+        tighter(f"{via} resistance", generated_via[via], res)
+    for name in list(set_layers) + list(set_vias):
+        if name not in layer_rc and name not in via_rc:
+            problems.append(f"{name} in {rc_set} is not in the kit's RC")
     for layer in table:
         if layer not in generated_rc and layer not in generated_wire:
             problems.append(f"{layer} in {args.rc_table} is not a signal layer or wire kind")
@@ -210,13 +233,13 @@ def main():
 
     # Write the RC script
     with open(os.path.join(copy, "setRC.tcl.new"), "w") as handle:
-        handle.write("# Layer RC for estimation\n\n")
+        handle.write(f"# Layer RC for estimation, from {rc_set}\n\n")
         for layer, (res, cap) in generated_rc.items():
             handle.write(f"set_layer_rc -layer {layer} -resistance {res:.6E} -capacitance {cap:.6E}\n")
         for kind, (res, cap) in generated_wire.items():
             handle.write(f"set_wire_rc -{kind} -resistance {res:.6E} -capacitance {cap:.6E}\n")
         handle.write("\n")
-        for via, res in via_rc.items():
+        for via, res in generated_via.items():
             handle.write(f"set_layer_rc -via {via} -resistance {res:.6E}\n")
         handle.write("\n# Supply layers, for grid analysis only\n")
         for layer, res in supply_rc.items():
