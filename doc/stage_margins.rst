@@ -202,3 +202,7 @@ slack is predicted to reach zero at sign-off. In runs 007 to 010 the flow repair
 tree and at global route with ``SETUP_SLACK_MARGIN`` at 5 ps, and had no setup repair at placement. The margins were
 measured on that flow. A repair to a larger margin changes which endpoints end up worst, so the margins must be
 measured again on the run that uses them.
+
+The fit runs also estimated wires with the kit's per-layer RC. The technology set-up now reads the block's own RC set
+(see "Knapweed-HA layer RC set"), which moves every estimate before extraction and so the excess too. Measure the
+margins again on the first run built with it before you change a repair setting.
