@@ -9,10 +9,13 @@
 -include mk/scan.mk
 -include mk/signoff.mk
 -include mk/handoff.mk
+-include mk/rc.mk
+-include mk/margin.mk
 
 help:
 	@echo "targets: ci sim fourstate model synth floorplan place cts grt route final ci-flow check-floorplan signoff-early"
 	@echo "         signoff signoff-checks final-check final-floorplan scan-shift handoff layout-picture routed-picture rebuild"
+	@echo "         rc-case rc-case-cut layer-rc layer-rc-fit stage-margin margin-cases"
 .PHONY: help
 
 ci:

@@ -44,8 +44,8 @@ tech: $(TECH_DIR)/tech.mk $(TECH_DIR)/cells.mk
 
 $(TECH_STAMP): FORCE
 	@$(STAMP) --stage tech --out $@ \
-	  --files flow/lib/tech.py flow/lib/cells.py $(KIT)/config.mk $(KIT)/setRC.tcl $(KIT)/fastroute.tcl \
-	    $(KIT)/rcx_patterns.rules $(KIT)/lef/asap7_tech_1x_201209.lef \
+	  --files flow/lib/tech.py flow/lib/cells.py flow/tech/asap7_layer_rc.tcl $(KIT)/config.mk $(KIT)/setRC.tcl \
+	    $(KIT)/fastroute.tcl $(KIT)/rcx_patterns.rules $(KIT)/lef/asap7_tech_1x_201209.lef \
 	  --text "VT=$(ASAP7_VT)" "OUT=$(TECH_DIR)"
 
 $(TECH_DIR)/tech.mk $(TECH_DIR)/cells.mk &: $(TECH_STAMP)

@@ -47,6 +47,9 @@ function_job=$!
 
 step fourstate make fourstate
 step scan-cases make scan-shift-cases
+step rc-case make rc-case
+step rc-case-cut make rc-case-cut
+step margin-cases make margin-cases
 step flow make ci-flow
 
 echo "ci: wait for the function checks"

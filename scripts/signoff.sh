@@ -56,6 +56,7 @@ step final-floorplan make final-floorplan
 step placed-check make ci-check
 step stage-slack python3 scripts/stage_slack.py --reports "$(dirname "$results" | sed 's|/results/|/reports/|')/base" \
     --run "make signoff at $(git rev-parse --short HEAD)" --out build/signoff/stage_slack.csv
+step stage-margin make stage-margin
 
 echo "signoff: failed steps: ${failures[*]:-none}"
 echo "signoff: $passed passed, $failed failed"

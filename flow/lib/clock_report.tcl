@@ -82,24 +82,3 @@ proc report_clock_insertion { clock_name scene file } {
   close $handle
   return [list [lindex $latest 1] [expr { [lindex $latest 1] - [lindex $earliest 1] }]]
 }
-
-# Write the setup slack of the worst endpoints at one corner, for the stage margin table
-proc write_endpoint_slack { stage scene count } {
-  set file $::env(REPORTS_DIR)/${stage}_endpoint_slack.tsv
-  set worst [dict create]
-  foreach path_end [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack -scenes $scene] {
-    set name [get_full_name [$path_end pin]]
-    set slack [expr { [$path_end slack] * 1e12 }]
-    if { ![dict exists $worst $name] || $slack < [dict get $worst $name] } {
-      dict set worst $name $slack
-    }
-  }
-  set rows [lrange [lsort -real -index 1 [lmap {name slack} $worst { list $name $slack }]] 0 [expr { $count - 1 }]]
-  set handle [open $file w]
-  puts $handle "endpoint\tslack_ps"
-  foreach row $rows {
-    puts $handle [format "%s\t%.1f" {*}$row]
-  }
-  close $handle
-  puts "clock report: [llength $rows] endpoint slacks written to $file"
-}
