@@ -26,10 +26,12 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(BLOCK_CONFIG
 STAMP = $(PYTHON_EXE) flow/lib/common_stamp.py --skip-under $(WORK_HOME) --exclude $(CHECK_SETTINGS)
 
 # Own settings that only later stages read
+PLACE_SETTINGS = PLACE_SETUP_MARGIN_PS
 SCAN_SETTINGS = SCAN_CHAINS SCAN_CHAIN_LENGTH SCAN_SEPARATE_CLOCK SCAN_NO_TAIL_PATTERN
-ECO_SETTINGS = ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_VT_ROUNDS ECO_MAX_SLEW_PS ECO_SLEW_GUARD_PS
-ROUTE_SETTINGS = GRT_LAYER_ADJUSTMENT $(ECO_SETTINGS)
-CLOCK_SETTINGS = $(ROUTE_SETTINGS) MACRO_CLOCK_PIN CLOCK_BUF_CELL CLOCK_GATE_CELL CLOCK_BALANCE_ROUNDS CLOCK_SPLIT_CELL CLOCK_SPLIT_SPAN_UM CLOCK_SPLIT_GROUP_UM CLOCK_SPLIT_SINKS BLOCK_SDC CLOCK_INSERTION_MAX_PS CLOCK_SKEW_MAX_PS SCAN_REORDER_STEP_PS
+ECO_SETTINGS = ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_VT_ROUNDS ECO_MAX_SLEW_PS ECO_SLEW_GUARD_PS \
+  ECO_ROUTE_WINDOW_GCELLS
+ROUTE_SETTINGS = GRT_LAYER_ADJUSTMENT GRT_SETUP_MARGIN_PS $(ECO_SETTINGS)
+CLOCK_SETTINGS = $(ROUTE_SETTINGS) CTS_SETUP_MARGIN_PS MACRO_CLOCK_PIN CLOCK_BUF_CELL CLOCK_GATE_CELL CLOCK_BALANCE_ROUNDS CLOCK_SPLIT_CELL CLOCK_SPLIT_SPAN_UM CLOCK_SPLIT_GROUP_UM CLOCK_SPLIT_SINKS BLOCK_SDC CLOCK_INSERTION_MAX_PS CLOCK_SKEW_MAX_PS SCAN_REORDER_STEP_PS
 KIT = $(FLOW_HOME)/platforms/asap7
 
 .PHONY: tech synth floorplan place cts grt route final ci-flow ci-check placed-db signoff-early signoff-early-synth \
@@ -82,7 +84,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 
 $(STAMPS)/floorplan.json: $(VARIABLES) $(RESULTS)/1_synth.odb FORCE
 	@$(STAMP) --stage floorplan --variables $(VARIABLES) --after $(STAMPS)/synth.json --out $@ \
-	  --exclude $(SCAN_SETTINGS) $(CLOCK_SETTINGS) \
+	  --exclude $(SCAN_SETTINGS) $(PLACE_SETTINGS) $(CLOCK_SETTINGS) \
 	  --files "flow/$(BLOCK)/floorplan*" "flow/$(BLOCK)/io*" "flow/$(BLOCK)/pdn*" \
 	    "flow/$(BLOCK)/macro*" "flow/lib/floorplan*" "flow/lib/pdn*" flow/lib/scan_swap.tcl flow/lib/common.tcl
 
@@ -134,7 +136,7 @@ $(RESULTS)/5_2_drt.odb: $(STAMPS)/route.json
 # Repair on the extracted route: flavour swaps, then buffers for what they leave, then last swaps; then filler cells
 $(STAMPS)/eco.json: $(VARIABLES) $(RESULTS)/5_2_drt.odb FORCE
 	@$(STAMP) --stage route --name eco --variables $(VARIABLES) --after $(STAMPS)/route.json --out $@ \
-	  --files flow/lib/route_extract.tcl flow/lib/route_eco.tcl flow/lib/route_eco_route.tcl flow/lib/route_vt.tcl \
+	  --files flow/lib/route_extract.tcl flow/lib/route_eco.tcl flow/lib/route_eco_route.tcl flow/lib/route_access.py flow/lib/route_vt.tcl \
 	    flow/lib/route_touchup.tcl flow/lib/route_prepare.tcl flow/lib/common.tcl flow/lib/clock_report.tcl
 
 # Each step runs in a session of its own, because extraction drops the router's patches from the database.
@@ -143,10 +145,18 @@ $(RESULTS)/5_route.odb: $(STAMPS)/eco.json
 	$(call route_step,route_extract,5_2_drt_extract,EXTRACT_STAGE=5_2_drt)
 	rm -f $(RESULTS)/5_2_eco_access.txt
 	$(call route_step,route_eco,5_2_eco)
-	@if [ -f $(RESULTS)/5_2_eco_unrouted.odb ]; then $(MAKE) --no-print-directory eco-route; fi
+	@if [ -f $(RESULTS)/5_2_eco_unrouted.odb ]; then $(MAKE) --no-print-directory eco-access eco-route; fi
 	$(call route_step,route_extract,5_2_route_extract,EXTRACT_STAGE=5_2_route)
 	$(call route_step,route_touchup,5_2_touchup)
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# List the routed nets that join a pin away from its access points across a window edge of the router's first pass
+.PHONY: eco-access
+eco-access:
+	openroad -python -exit -no_init -threads 1 flow/lib/route_access.py --db $(RESULTS)/5_2_eco_unrouted.odb \
+	  --window-gcells $(ECO_ROUTE_WINDOW_GCELLS) --out $(RESULTS)/5_2_eco_access_nets.txt \
+	  > $(LOGS)/5_2_eco_access.log 2>&1 || { cat $(LOGS)/5_2_eco_access.log; exit 1; }
+	@grep "^route access: " $(LOGS)/5_2_eco_access.log
 
 # Route what the repair left unrouted. An attempt that stops on a pin without access point (DRT-1231) names the
 # pin in 5_2_eco_access.txt for the next attempt, which routes the whole block again (route_eco_route.tcl).

@@ -72,3 +72,5 @@ export PLACE_DENSITY = 0.60
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 10
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIBRARY)/place_finish.tcl
+# Setup repair after placement aims at the stage margin plus 5 ps (see the specification's stage margins)
+export PLACE_SETUP_MARGIN_PS = 54

@@ -34,6 +34,10 @@ export SCAN_REORDER_STEP_PS = 10
 # Hold is repaired with margin at both corners, because extraction moves hold by a few ps either way.
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 10
+# Setup repair after the tree and at global route aims at each stage's margin plus 5 ps, since their slack
+# overstates sign-off slack by about that much (see the specification's stage margins)
+export CTS_SETUP_MARGIN_PS = 39
+export GRT_SETUP_MARGIN_PS = 7
 
 # Global and detailed route
 # Repair runs on the global route's parasitics, as the flow has it, and what remains after detailed routing is
@@ -56,6 +60,8 @@ export ECO_VT_ROUNDS = 20
 # as SLEW_MARGIN). On run 009's extracted route the guard held no swap back.
 export ECO_MAX_SLEW_PS = 288
 export ECO_SLEW_GUARD_PS = 256
+# The detailed router's first pass works in windows of 7 by 7 global route cells from the die origin
+export ECO_ROUTE_WINDOW_GCELLS = 7
 
 # Leave out antenna repair, since the kit's technology has no antenna rules. With overflows handed on, its
 # reroute also dropped the global routes that the parasitics estimate needs (EST-0005).

@@ -46,7 +46,8 @@ estimate_parasitics -placement
 report_clock_insertion core_clk slow $::env(REPORTS_DIR)/4_cts_clock_insertion.txt
 write_endpoint_slack 4_cts_before_repair slow 500
 
-# Repair setup and hold on the built tree
+# Repair setup and hold on the built tree, setup to the stage margin
+set ::env(SETUP_SLACK_MARGIN) $::env(CTS_SETUP_MARGIN_PS)
 repair_timing_helper
 detailed_placement
 check_placement -verbose

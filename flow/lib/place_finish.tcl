@@ -3,6 +3,17 @@
 # Connect the supply pins of the buffers that placement added
 global_connect
 
+# Repair setup to the placement margin
+# Placement slack overstates sign-off slack by about this margin (the specification's stage margins), and the flow
+# erases SETUP_SLACK_MARGIN in the placement session, so it is set here.
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+set ::env(SETUP_SLACK_MARGIN) $::env(PLACE_SETUP_MARGIN_PS)
+repair_timing_helper -setup
+detailed_placement
+global_connect
+estimate_parasitics -placement
+
 # Report setup timing by corner
 foreach corner $::env(CORNERS) {
   set scene [sta::find_scene $corner]

@@ -1,7 +1,12 @@
 # Repair route: detailed route of the nets that the routed block repair took the wires off
-# The router can stop with DRT-1231, a pin without access point, on a net that the repair did not touch, and it
-# stops at the same pin when run again unchanged. The make recipe then adds that pin to 5_2_eco_access.txt and runs
-# this script again, which then routes the whole block again on the repair stage's guides.
+# The router's first pass also reads every routed net's wires in windows of ECO_ROUTE_WINDOW_GCELLS global route
+# cells from the die origin. A wire that joins a pin's shape away from all of the pin's access points, in a window
+# that holds none of them, stops it with DRT-1231 (a pin without access point) on a net that the repair did not
+# touch: in runs 008 to 010 the scan enable net of entry_addr[542], whose M2 wire overlapped the pin's M2 shape at
+# x 27.913 to 27.945 um across the window edge at 27.930 um, while the access point lay at 28.917 um.
+# route_access.py lists such nets, and their wires come off here too. Should the router still stop, the make
+# recipe adds the pin to 5_2_eco_access.txt and runs this script again, which then routes the whole block again on
+# the repair stage's guides.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_eco_unrouted.odb 5_1_grt.sdc
@@ -26,6 +31,29 @@ proc clear_net { net } {
   odb::dbWire_destroy [$net getWire]
   return 1
 }
+
+# Take the wires off the nets that join a pin away from its access points across a window edge
+set access_nets_file $::env(RESULTS_DIR)/5_2_eco_access_nets.txt
+if { ![file exists $access_nets_file] } {
+  error "route eco route: $access_nets_file is missing"
+}
+set handle [open $access_nets_file]
+set access_nets 0
+set access_cleared 0
+foreach line [split [read $handle] "\n"] {
+  if { $line eq "" } {
+    continue
+  }
+  set name [string range $line 0 [expr { [string first " " $line] - 1 }]]
+  set net [$block findNet $name]
+  if { $net eq "NULL" } {
+    error "route eco route: net $name of $access_nets_file is not in the block"
+  }
+  incr access_nets
+  incr access_cleared [clear_net $net]
+}
+close $handle
+puts "route eco route: wires taken off $access_cleared of $access_nets nets that join a pin away from its access points"
 
 # After a stop, every signal net's wires come off and the router starts again from the guides. Taking the wires off
 # the named pin's net alone (run 009) let the route go on 40 minutes further, to the same error at the scan enable

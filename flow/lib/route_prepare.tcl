@@ -24,3 +24,6 @@ if { [lsearch -exact $::env(GLOBAL_ROUTE_ARGS) -allow_congestion] >= 0 && [info 
     flow_global_route {*}$args
   }
 }
+
+# Repair setup to the global route's stage margin
+set ::env(SETUP_SLACK_MARGIN) $::env(GRT_SETUP_MARGIN_PS)
