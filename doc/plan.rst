@@ -487,14 +487,13 @@ At one request every two cycles, an entry is reused every ``2 x TRACKER_DEPTH`` 
 therefore cover a transaction lifetime of 80 cycles (100 ns), and the accepted range of 32 to 48 covers 64 to 96
 cycles. The block itself spends about nine of those cycles (estimate): three up to the memory command, about three
 from the memory data to the second response beat, and about three from the acknowledge to the close. The memory
-read latency and the requester's acknowledge round trip share the remaining 71 cycles. The depth is chosen at the
-first synthesis as the one that comes nearest 50,000 placed cells within that range, since it moves the size more
-than anything else.
+read latency and the requester's acknowledge round trip share the remaining 71 cycles.
 
-The trial synthesis (run record 001) gave 67,199 cells at a depth of 32, 77,610 at 40 and 86,453 at 48, so the depth
-is set to 32, the legal depth nearest the target. The lifetime is then 64 cycles (80 ns) at the sustained rate, and
-the workload run still measures 2.0 cycles per line. The block stays above its size target at that depth, which is
-listed as open.
+The depth moves the size more than anything else, so it was left to the first synthesis: the legal depth nearest
+the first estimate of about 50,000 placed cells. The trial synthesis (run record 001) gave 67,199 cells at a depth of
+32, 77,610 at 40 and 86,453 at 48, so the depth is set to 32, the smallest that the range allows, and the planned
+size is corrected to about 67,500 cells synthesized and 79,000 finished (see `Flip-flops and cells`_). The lifetime
+is then 64 cycles (80 ns) at the sustained rate, and the workload run still measures 2.0 cycles per line.
 
 Tracker ID
 ~~~~~~~~~~
@@ -506,53 +505,173 @@ message that carries one is dropped and counted.
 Flip-flops and cells
 ~~~~~~~~~~~~~~~~~~~~
 
-The plan's estimate was about 9,000 flip-flops, about 4,800 of them in the tracker, which gives about 40,000 cells
-as synthesized and about 50,000 as placed. The trial synthesis measured 10,163 flip-flops and 67,521 cells at a depth
-of 32 (run record 003). The count below was made for the planned depth of 40. The tracker entry holds the request (82 bits), the link and the
-state, the expected-message flags and the hint result, about 120 bits in all. A count by unit reads as follows.
+The first estimate was made before the RTL, for the planned depth of 40, from a count of registers: about 9,000
+flip-flops, 4,800 of them in the tracker, which gave about 40,000 cells synthesized and about 50,000 as placed.
+Synthesis gives 6.6 cells per flip-flop in this block, against the 4.4 that the estimate assumed, and that ratio
+makes most of the shortfall. The plan now takes its size from synthesis at the chosen depth of 32.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 55 20
+
+   * - Figure
+     - First estimate, depth 40
+     - Corrected plan, depth 32
+     - Measured, run 010, depth 32
+   * - Flip-flops
+     - about 9,000
+     - about 10,000
+     - 10,203
+   * - Cells synthesized
+     - about 40,000
+     - about 67,500
+     - 67,236
+   * - Cells finished, with clock tree and hold buffers
+     - about 50,000 as placed
+     - about 79,000
+     - 78,680
+
+The corrected plan rests on the trial synthesis at three depths (run record 001). A straight line through its counts
+gives about 1,200 cells and 159 flip-flops for each tracker entry, over a part that does not scale with the depth of
+about 29,000 cells and 4,950 flip-flops. The line passes within 530 cells of each trial. At a depth of 32 it gives
+67,460 cells and 10,032 flip-flops, and the frozen RTL synthesizes to 67,236 cells and 10,203 flip-flops (run record
+010). The finished block is 1.17 times its synthesized netlist (below), which gives about 79,000. If you change the
+depth, plan about 1,200 cells synthesized or 1,400 finished for each entry. The ceiling of 100,000 cells, set at
+twice the first estimate, is unchanged, and the finished block stays 21,320 cells under it.
+
+Cells by unit
+^^^^^^^^^^^^^
+
+The count by unit comes from a synthesis that keeps the units apart. It runs the flow's synthesis script and
+settings on the RTL of run 010 (725ca35) with two changes: ``--keep-hierarchy`` is given to ``read_slang``, and
+``SYNTH_ARGS`` is ``-noabc`` without ``-flatten``, so that ABC maps each module alone. Yosys ``stat -top
+knapweed_ha`` counts every module, and each unit's count below includes its submodules. It was run at depths of 32
+and 48, and the difference divided by 16 gives each unit's cells per entry. The same script with ``-flatten`` and
+without ``--keep-hierarchy`` gives run 010's netlist again, 67,236 cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 12 15 15
 
    * - Unit
-     - Main registers
-     - Flip-flops (estimate)
+     - Contents
+     - Flip-flops
+     - Cells, depth 32
+     - Cells per entry
    * - ``ha_tracker``
-     - 40 entries of about 120 bits
-     - 4,800
+     - 32 entries (``ha_entry``, 138 flip-flops and 725 cells each), close selection, the entry selects that
+       the other units read
+     - 4,460
+     - 34,799
+     - 1,057
    * - ``ha_combiner``
-     - Skid buffers for four 263-bit data channels, two buffer write registers
-     - 2,600
+     - Skid buffers for four 263-bit data channels and three response channels, buffer write arbitration
+     - 2,166
+     - 14,951
+     - -9
    * - ``ha_hint``
-     - Round-robin pointers (256 sets of 3 bits), lookup and write registers
-     - 900
-   * - ``ha_mem_if``
-     - Command queue, command and write data registers
-     - 600
+     - Round-robin pointers (256 sets of 3 bits), lookup and write registers, eight 256x34 macros
+     - 1,011
+     - 7,254
+     - 4
    * - ``ha_mesh_out``
-     - Response register (306 bits), acknowledge skid buffer
-     - 340
+     - Response register (306 bits), line selection, acknowledge skid buffer
+     - 337
+     - 5,966
+     - 4
    * - ``ha_snoop``
-     - Three snoop registers, queues and response skid buffers
-     - 270
+     - Snoop decision queue, three link registers
+     - 570
+     - 3,490
+     - 79
+   * - ``ha_intake``
+     - Request skid buffer (two 96-bit entries), free entry pick, address match against every open entry
+     - 194
+     - 3,388
+     - 70
+   * - ``ha_mem_if``
+     - Command queue, command and write data registers, acknowledge skid buffer
+     - 588
+     - 3,381
+     - 54
    * - ``ha_counters``
      - Seven 32-bit counters, error capture
-     - 270
-   * - ``ha_intake``
-     - Request skid buffer (two 96-bit entries)
-     - 200
+     - 316
+     - 1,552
+     - 0
+   * - ``ha_databuf``
+     - Write registers, one per macro, and two 64x256 macros
+     - 530
+     - 1,151
+     - 0
    * - ``ha_apb``
      - Registers, holding register, synchronizers
-     - 120
+     - 60
+     - 221
+     - 0
+   * - Top level
+     - Reset and hint enable synchronizers
+     - 6
+     - 37
+     - 0
+   * - Total
+     -
+     - 10,238
+     - 76,190
+     - 1,260
 
-This count comes to about 10,100, above the current estimate. The difference lies mainly in the per-set round-robin
-pointers and the 263-bit skid buffers. Even at that count the cell area grows by about 6%, which moves the outline
-by 2 to 3 um each way. The first synthesis decides.
+A change of a few cells, as in the combiner, is within the spread of the mapping. The tracker carries most of the
+cost per entry, and the address match, the snoop queue and the memory command queue carry the rest. The part that
+does not scale is mainly the combiner's data skid buffers, the hint unit and the 306-bit mesh response.
 
-Placement adds about 10,000 cells to the synthesized netlist. The largest part is hold buffering at the 880 macro
-inputs (about five buffers each for the fakeram's 50 ps hold), and the rest is the clock tree, the fanout of the
-intake address and timing repair (estimate).
+The units add up to 76,190 cells, against 67,236 for the flat synthesis of the same RTL. Logic gates (46,079 against
+45,736), flip-flops (10,238 against 10,203) and clock gates (73 in both) agree within 1%. The difference lies in
+buffers and inverters, 19,792 against 11,223. Mapped one module at a time, ABC takes every module port for a primary
+input or output with its assumed driver and load, and flat synthesis also merges and removes buffers and inverters
+across the units. Read the unit counts as shares, therefore, and not as cells that the flat netlist holds. Note too
+that ABC's result can move by more than 1% when the RTL changes without changing the logic. The flow's synthesis of
+88d3257, whose only RTL change since run 010 is in the assertions, gives 68,145 cells.
+
+Growth to the finished block
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The finished block of run 010 holds 78,680 cells, taps and fillers not counted. They were sorted by the names that
+each step of the flow gives the cells that it adds, on run 010's databases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Cells
+     - Count
+     - Total
+   * - Synthesized netlist
+     -
+     - 67,236
+   * - Synthesis buffers removed in global placement
+     - -6,454
+     - 60,782
+   * - Port buffers (1,217 input, 807 output) and scan port buffers (32)
+     - +2,056
+     - 62,838
+   * - Timing and slew repair buffers, from placement to the route repair
+     - +4,614
+     - 67,452
+   * - Tie cells
+     - +2
+     - 67,454
+   * - Clock tree buffers (1,005), leaf split buffers (637), dummy loads (271), macro clock buffers (10) and one
+       balance buffer
+     - +1,924
+     - 69,378
+   * - Hold buffers (8,462 at the clock tree stage, 459 at global route, 381 in the route repair)
+     - +9,302
+     - 78,680
+
+Placement takes out about as many synthesis buffers as it and the later repairs put back, and the placed block held
+67,298 cells. The growth of 17% therefore comes from the clock tree and, mostly, from hold repair. Of the hold
+buffers, about 1,800 lie on paths into the macros, about 2,700 on scan shift paths and about 4,800 on other paths,
+read by following each buffer's fanout to the first cell that is not a buffer. The first estimate had put most of the
+growth at the 880 macro inputs, at about five buffers each for the fakeram's 50 ps hold.
 
 Port budgets
 ~~~~~~~~~~~~
