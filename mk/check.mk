@@ -13,6 +13,18 @@ layout-picture: $(PLACED_DB)
 	  openroad -no_init -gui flow/lib/place_image.tcl
 	convert $(WORK_HOME)/placed_full.png -resize 480x -colors 32 $(CURDIR)/doc/knapweed_ha_placed.png
 
+# Placement picture with the main units in colour
+# Give UNIT_DB to draw another run's placed database.
+.PHONY: unit-picture
+
+UNIT_DB ?= $(PLACED_DB)
+
+unit-picture: $(UNIT_DB)
+	@mkdir -p $(WORK_HOME)
+	PLACED_DB=$(UNIT_DB) IMAGE_FILE=$(WORK_HOME)/units_full.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -gui flow/lib/place_units.tcl
+	convert $(WORK_HOME)/units_full.png -resize 480x -colors 32 $(CURDIR)/doc/knapweed_ha_units.png
+
 # Routed layout picture for the README
 .PHONY: routed-picture
 
