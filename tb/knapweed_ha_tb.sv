@@ -6,7 +6,8 @@ module knapweed_ha_tb;
   import ha_ref_model_pkg::*;
 
   // Design review findings and protocol model counterexamples, by run and case
-  //   R1  duplicate hint ways            test=races, hint_round_robin (last steps), r1_duplicate_ways (Murphi P2)
+  //   R1  duplicate hint ways            test=races, hint_round_robin (last steps), r1_duplicate_ways (Murphi P2);
+  //                                      test=hint_slots, merge written from the second write slot
   //   R2  dropped data after a forward   test=races, r2_late_memory_data (also Murphi M5)
   //   R3  WbDirty closes on WbAck        test=races, r3_writeback_closes and r3_writeback_flood
   //   R4  acknowledge and request meet   test=races, r4_ack_meets_request (also Murphi P1)
@@ -213,6 +214,7 @@ module knapweed_ha_tb;
   // Bench state
   ha_model m;
   string test_name;
+  string tests[$];
   int seed;
   real core_period;
   real pclk_period;
@@ -1648,6 +1650,61 @@ module knapweed_ha_tb;
     check_counters("after the races");
   endtask
 
+  // Duplicate ways merged by a hint write from the second write slot. A write picked in the cycle after another
+  // finds slot 0 still full and takes slot 1.
+  task automatic test_hint_slots();
+    // Start from a walked hint, so that every round fills invalid ways from way 0
+    begin_case("hint_slots_reset");
+    core_pulse(0.0, 0);
+    start_core();
+    for (int round = 0; round < 4; round++) begin
+      int set;
+      int gap;
+      addr_t line0;
+      addr_t line1;
+      set = 17 + 60 * round;
+      gap = round % 2;
+      begin_case($sformatf("hint_slot_one set=%02h gap=%0d", set, gap));
+
+      // Fill the eight ways of the set, one miss at a time
+      for (int i = 0; i < 8; i++) begin
+        void'(send(0, OP_RD_SHARED, fresh_sector(set)));
+        drain();
+      end
+
+      // Take ways 0 and 1 for one sector with two misses in flight together
+      line0 = fresh_sector(set);
+      line1 = line0 | 40'h1;
+      void'(send(0, OP_RD_SHARED, line0));
+      void'(send(0, OP_RD_SHARED, line1));
+      drain();
+
+      // Answer a read of another set and the merging read after one fixed delay, so that their hint writes fall
+      // due a cycle or two apart
+      for (int a = 1; a < 4; a++) begin
+        rsp_latency_min[a] = 12;
+        rsp_latency_max[a] = 12;
+      end
+      void'(send(0, OP_RD_SHARED, fresh_sector(set ^ 8'h80)));
+      cycles(gap);
+      void'(send(1, OP_RD_SHARED, line1, -1, 1, 0, "hint_slot_one_merge"));
+      drain();
+      default_peers();
+
+      // Miss seven times. With way 1 invalidated they fill ways 1 to 7, but with way 1 left valid they evict the
+      // merged way 0 and leave way 1 with line 1's bit clear.
+      for (int i = 0; i < 7; i++) begin
+        void'(send(0, OP_RD_SHARED, fresh_sector(set)));
+        drain();
+      end
+
+      // Socket 1 holds line 1, so the LLC's read must snoop it
+      void'(send(0, OP_RD_OWN, line1, -1, 1, 0, "hint_slot_one_final_read"));
+      drain();
+    end
+    check_counters("after the hint slot cases");
+  endtask
+
   task automatic test_errors();
     addr_t addr;
     req_item item;
@@ -2170,8 +2227,15 @@ module knapweed_ha_tb;
     prev_wdat_pending = 0;
     #0;
 
+    // Split the test list, whose tests run one after another in one simulation
+    for (int i = 0, start = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        tests.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+
     // Reset both domains at their minimum lengths, unless the test starts from a random state
-    if (test_name != "reset_start") begin
+    if (tests[0] != "reset_start") begin
       fork
         core_pulse(0.0, 0);
         apb_pulse();
@@ -2180,19 +2244,21 @@ module knapweed_ha_tb;
       core_checked = 1;
     end
 
-    case (test_name)
-      "workload": test_workload();
-      "burst": test_burst();
-      "latency": test_latency();
-      "races": test_races();
-      "errors": test_errors();
-      "backpressure": test_backpressure();
-      "apb": test_apb();
-      "resets": test_resets();
-      "reset_start": test_reset_start();
-      "reset_sweep": test_reset_sweep();
-      default: finish_fail({"unknown test ", test_name});
-    endcase
+    foreach (tests[i])
+      case (tests[i])
+        "workload": test_workload();
+        "burst": test_burst();
+        "latency": test_latency();
+        "races": test_races();
+        "hint_slots": test_hint_slots();
+        "errors": test_errors();
+        "backpressure": test_backpressure();
+        "apb": test_apb();
+        "resets": test_resets();
+        "reset_start": test_reset_start();
+        "reset_sweep": test_reset_sweep();
+        default: finish_fail({"unknown test ", tests[i]});
+      endcase
     finish_test();
   end
 
