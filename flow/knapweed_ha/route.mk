@@ -6,7 +6,9 @@ ROUTE_LIBRARY := $(abspath $(ROUTE_HOME)/../lib)
 # Clock tree
 # Repair runs in the hook once the constraints are read again against the built tree.
 export MACRO_CLOCK_PIN = clk
-export CLOCK_BALANCE_ROUNDS = 10
+# A macro clock buffer counts this much more distance to a leaf for each one already on that leaf's input net
+export CLOCK_MACRO_SPREAD_UM = 30
+export CLOCK_BALANCE_ROUNDS = 40
 export CLOCK_INSERTION_MAX_PS = 350
 export CLOCK_SKEW_MAX_PS = 80
 export BLOCK_SDC = $(PROJECT_DIR)/constraints/func.sdc

@@ -126,9 +126,13 @@ proc trim_delay_buffers { clock_name scene rounds } {
 }
 
 # Put a buffer in front of the clock gate of the earliest register, while the gate's latest register stays
-# under the latest sink. Some gated branches end a balance buffer short.
+# under the latest sink. Some gated branches end a balance buffer short. Where the gate's registers leave no room
+# (a leaf split has put a stage on some of its leaves only), or the register is behind no gate (the tree builder
+# hangs an odd register on a branch net above the leaves), the buffer goes in front of the registers on the earliest
+# register's own net instead.
 proc pad_early_gates { clock_name scene buffer_cell rounds } {
   set block [ord::get_db_block]
+  set dbu [expr { double([$block getDbUnitsPerMicron]) }]
   set step 22.0
   for { set round 0 } { $round < $rounds } { incr round } {
     set arrivals [sink_arrivals $clock_name $scene]
@@ -136,6 +140,8 @@ proc pad_early_gates { clock_name scene buffer_cell rounds } {
     set earliest_pin [lindex $order 0]
     set earliest [lindex $order 1]
     set latest [lindex $order end]
+
+    # Find the gate above the earliest register, and its latest register
     set gate ""
     foreach inst [$block getInsts] {
       if { ![string match "ICG*" [[$inst getMaster] getName]] } {
@@ -147,39 +153,62 @@ proc pad_early_gates { clock_name scene buffer_cell rounds } {
         break
       }
     }
-    if { $gate eq "" } {
-      puts [format "clock balance: earliest %s at %.1f ps is behind no clock gate" $earliest_pin $earliest]
-      break
-    }
     set high $earliest
-    foreach pin $below {
-      if { [dict exists $arrivals $pin] } {
-        set high [expr { max($high, [dict get $arrivals $pin]) }]
+    if { $gate ne "" } {
+      foreach pin $below {
+        if { [dict exists $arrivals $pin] } {
+          set high [expr { max($high, [dict get $arrivals $pin]) }]
+        }
       }
     }
-    if { $high + $step > $latest } {
-      puts [format "clock balance: earliest %.1f ps behind %s, whose latest register at %.1f ps leaves no room" \
-        $earliest [$gate getName] $high]
-      break
+
+    # Choose the gate, or else the registers on the earliest register's net
+    if { $gate ne "" && $high + $step <= $latest } {
+      set loads [list [sta::find_pin "[$gate getName]/CLK"]]
+      set box [$gate getBBox]
+      set probe "[$gate getName]/CLK"
+      set what [$gate getName]
+    } else {
+      set inst [$block findInst [file dirname $earliest_pin]]
+      set net [[$inst findITerm [file tail $earliest_pin]] getNet]
+      set loads {}
+      set high $earliest
+      foreach iterm [$net getITerms] {
+        set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        if { [$iterm isInputSignal] && [dict exists $arrivals $pin] } {
+          lappend loads [sta::find_pin $pin]
+          set high [expr { max($high, [dict get $arrivals $pin]) }]
+        }
+      }
+      if { $high + $step > $latest } {
+        puts [format "clock balance: earliest %.1f ps at %s, whose net's latest register at %.1f ps leaves no room" \
+          $earliest $earliest_pin $high]
+        break
+      }
+      set box [$inst getBBox]
+      set probe $earliest_pin
+      set what "[llength $loads] registers on [$net getName]"
     }
 
-    # Add the buffer at the gate
+    # Add the buffer
     set index 0
     while { [$block findInst "clkpad_$index"] ne "NULL" } {
       incr index
     }
-    set before [pin_arrival "[$gate getName]/CLK" $clock_name $scene]
-    set dbu [expr { double([$block getDbUnitsPerMicron]) }]
-    lassign [$gate getLocation] x y
-    insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins "[$gate getName]/CLK"] \
-      -location [list [expr { $x / $dbu }] [expr { $y / $dbu }]] \
+    set before [pin_arrival $probe $clock_name $scene]
+    insert_buffer -buffer_cell $buffer_cell -load_pins $loads \
+      -location [list [expr { [$box xMin] / $dbu }] [expr { [$box yMin] / $dbu }]] \
       -buffer_name "clkpad_$index" -net_name "clknet_pad_$index"
-    [[$gate findITerm CLK] getNet] setSigType CLOCK
+    [[[$block findInst [file dirname $probe]] findITerm [file tail $probe]] getNet] setSigType CLOCK
     estimate_parasitics -placement
     sta::worst_slack_cmd max
-    set step [expr { max(10.0, [pin_arrival "[$gate getName]/CLK" $clock_name $scene] - $before) }]
+    set added [expr { [pin_arrival $probe $clock_name $scene] - $before }]
     puts [format "clock balance: earliest %.1f ps, latest %.1f ps, buffer before %s adds %.1f ps" \
-      $earliest $latest [$gate getName] $step]
+      $earliest $latest $what $added]
+    if { $added < 1.0 } {
+      utl::error FLW 932 "clock balance: the buffer before $what did not delay it"
+    }
+    set step [expr { max(10.0, $added) }]
   }
   detailed_placement
   estimate_parasitics -placement

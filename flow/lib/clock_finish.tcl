@@ -9,7 +9,7 @@ source $::env(PROJECT_DIR)/flow/lib/clock_balance.tcl
 source $::env(PROJECT_DIR)/flow/lib/clock_split.tcl
 
 # Hang the macro clock pins on the register tree
-hang_macro_clocks $::env(MACRO_CLOCK_PIN) $::env(CLOCK_BUF_CELL)
+hang_macro_clocks $::env(MACRO_CLOCK_PIN) $::env(CLOCK_BUF_CELL) $::env(CLOCK_MACRO_SPREAD_UM)
 
 # Give the wide register leaves a buffer a group, ahead of the balance. Buffer insertion needs parasitics that
 # match the placement.
@@ -56,6 +56,7 @@ estimate_parasitics -placement
 
 # Report the stage
 report_clock_insertion core_clk slow $::env(REPORTS_DIR)/4_cts_clock_insertion.txt
+report_clock_levels core_clk slow $::env(REPORTS_DIR)/4_cts_clock_levels.txt
 report_stage_timing 4_cts
 write_endpoint_slack 4_cts slow 500
 foreach corner $::env(CORNERS) {

@@ -46,8 +46,10 @@ proc clock_root { net } {
 
 # Hang each held macro clock pin on its own buffer beside the nearest ungated leaf driver of its clock.
 # The buffer takes the leaf's input net, so the macro sees one stage as the leaf registers do. Hung on the leaf
-# itself, the macro's 25 fF clock pin and its wire slowed that leaf and its registers too.
-proc hang_macro_clocks { pin_name buffer_cell } {
+# itself, the macro's 25 fF clock pin and its wire slowed that leaf and its registers too. Each buffer already on
+# a leaf's input net counts spread_um more distance, since five hint macros on one such net (run 010 and after)
+# made it and its 11 leaves the latest of the tree by up to 25 ps.
+proc hang_macro_clocks { pin_name buffer_cell spread_um } {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_cell]
   set leaves {}
@@ -72,7 +74,8 @@ proc hang_macro_clocks { pin_name buffer_cell } {
     lappend leaves [list $driver $root $x $y]
   }
   puts "clock macros: [llength $leaves] ungated leaf nets"
-
+  set spread [expr { int($spread_um * [$block getDbUnitsPerMicron]) }]
+  set feeds [dict create]
   set index 0
   foreach entry $::macro_clock_pins {
     lassign $entry inst_name net_name
@@ -80,15 +83,18 @@ proc hang_macro_clocks { pin_name buffer_cell } {
     lassign [clock_root [$block findNet $net_name]] root gated
     lassign [$iterm getAvgXY] found pin_x pin_y
     set best ""
-    set best_distance -1
+    set best_cost -1
     foreach leaf $leaves {
       lassign $leaf driver leaf_root x y
       if { $leaf_root ne $root } {
         continue
       }
       set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
-      if { $best_distance < 0 || $distance < $best_distance } {
+      set feed_name [[[$driver findITerm A] getNet] getName]
+      set cost [expr { $distance + $spread * [expr { [dict exists $feeds $feed_name] ? [dict get $feeds $feed_name] : 0 }] }]
+      if { $best_cost < 0 || $cost < $best_cost } {
         set best $leaf
+        set best_cost $cost
         set best_distance $distance
       }
     }
@@ -99,6 +105,7 @@ proc hang_macro_clocks { pin_name buffer_cell } {
     # Add the buffer beside the leaf driver
     lassign $best driver leaf_root x y
     set feed [[$driver findITerm A] getNet]
+    dict incr feeds [$feed getName]
     set buffer [odb::dbInst_create $block $master "clkbuf_macro_$index"]
     set net [odb::dbNet_create $block "clknet_macro_$index"]
     $net setSigType CLOCK

@@ -1,22 +1,5 @@
 # Scan chain reorder by clock arrival
 
-# Return the late arrival of a rising clock at a pin, in ps, at one scene; empty where the clock does not reach it
-proc clock_arrival_ps { pin clock_name scene } {
-  set worst ""
-  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-  while { [$paths has_next] } {
-    set path [$paths next]
-    if { [regexp "^\\S+ (\\S+) \\S+ $clock_name \\^" [$path tag] -> path_scene] && $path_scene eq $scene } {
-      set arrival [expr { [$path arrival] * 1e12 }]
-      if { $worst eq "" || $arrival > $worst } {
-        set worst $arrival
-      }
-    }
-  }
-  $paths finish
-  return $worst
-}
-
 # Find the scan input that a net reaches, directly or through plain buffers: placement repair may have buffered
 # a register's output ahead of the next register's scan input
 proc scan_next_input { net } {
