@@ -13,7 +13,7 @@
 -include mk/margin.mk
 
 help:
-	@echo "targets: ci sim fourstate model synth floorplan place cts grt route final ci-flow check-floorplan signoff-early"
+	@echo "targets: ci sim fourstate formal model synth floorplan place cts grt route final ci-flow check-floorplan signoff-early"
 	@echo "         signoff signoff-checks final-check final-floorplan scan-shift handoff layout-picture routed-picture rebuild"
 	@echo "         rc-case rc-case-cut layer-rc layer-rc-fit stage-margin margin-cases"
 .PHONY: help

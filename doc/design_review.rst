@@ -21,7 +21,8 @@ nothing was run. Each fix is now part of the plan and of the Knapweed-HA interfa
        suppresses ``SnpInv`` while the remote socket holds the line.
      - High
      - The merged word goes into the lowest hit way, and every other hit way is written invalid in the same cycle.
-     - ``+test=races``, case ``r1_duplicate_ways``. Pipeline model.
+     - ``+test=races``, case ``r1_duplicate_ways``. ``+test=hint_slots`` (the merge written from the second write
+       slot). Pipeline model.
    * - R2. Entry closes before its dropped memory data
      - A read whose line was forwarded closes on its acknowledge and hint write. Its ``htid`` is reused, and the late
        memory beats of the old line reach the new requester.
@@ -83,7 +84,7 @@ nothing was run. Each fix is now part of the plan and of the Knapweed-HA interfa
      - Medium
      - The synchronized reset is ORed into every gate enable, and valid and state bits stay outside the gated
        payloads.
-     - Both ``+test=reset_start`` runs. ``+test=resets`` (counters after the core reset). ``make fourstate``.
+     - The three ``+test=reset_start`` runs. ``+test=resets`` (counters after the core reset). ``make fourstate``.
    * - R11. Late responses after a core reset alone
      - A response for a transaction from before the reset arrives when its ``htid`` is open again for another line.
      - Medium

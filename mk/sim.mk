@@ -2,7 +2,7 @@
 
 SIM_PYTHON ?= python3
 
-.PHONY: sim fourstate
+.PHONY: sim fourstate formal
 
 # Build the testbench and run every run of design.json
 sim:
@@ -11,3 +11,7 @@ sim:
 # Check that no control output is unknown after reset
 fourstate:
 	scripts/fourstate.sh build/fourstate
+
+# Prove that the surviving hint bit mutant cannot be seen at the entry's outputs
+formal:
+	python3 formal/entry_hint.py --out build/formal

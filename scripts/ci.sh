@@ -50,6 +50,7 @@ step scan-cases make scan-shift-cases
 step rc-case make rc-case
 step rc-case-cut make rc-case-cut
 step margin-cases make margin-cases
+step formal make formal
 step flow make ci-flow
 
 echo "ci: wait for the function checks"
