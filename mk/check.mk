@@ -14,16 +14,17 @@ layout-picture: $(PLACED_DB)
 	convert $(WORK_HOME)/placed_full.png -resize 480x -colors 32 $(CURDIR)/doc/knapweed_ha_placed.png
 
 # Placement picture with the main units in colour
-# Give UNIT_DB to draw another run's placed database.
+# Give UNIT_DB to draw another run's placed database. The block's unit table names the units and their colours.
 .PHONY: unit-picture
 
 UNIT_DB ?= $(PLACED_DB)
+UNIT_TABLE = $(CURDIR)/flow/$(BLOCK)/units.tcl
 
 unit-picture: $(UNIT_DB)
 	@mkdir -p $(WORK_HOME)
-	PLACED_DB=$(UNIT_DB) IMAGE_FILE=$(WORK_HOME)/units_full.png QT_QPA_PLATFORM=offscreen \
+	PLACED_DB=$(UNIT_DB) IMAGE_FILE=$(WORK_HOME)/units_full.png UNIT_TABLE=$(UNIT_TABLE) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -gui flow/lib/place_units.tcl
-	convert $(WORK_HOME)/units_full.png -resize 480x -colors 32 $(CURDIR)/doc/knapweed_ha_units.png
+	convert $(WORK_HOME)/units_full.png -resize 480x -colors 32 $(CURDIR)/doc/$(BLOCK)_units.png
 
 # Routed layout picture for the README
 .PHONY: routed-picture

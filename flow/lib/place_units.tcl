@@ -1,18 +1,14 @@
 # Unit placement picture
 
 # Run as: QT_QPA_PLATFORM=offscreen openroad -no_init -gui place_units.tcl
-# with PLACED_DB and IMAGE_FILE set in the environment.
+# with PLACED_DB, IMAGE_FILE and UNIT_TABLE set in the environment.
 read_db $::env(PLACED_DB)
 set block [ord::get_db_block]
 
-# Map instance prefixes to highlight groups
-# The GUI draws groups 0, 1, 2 and 4 in green, yellow, cyan and red.
-set groups {
-  u_intake 0 u_tracker 0
-  u_hint 1
-  u_combiner 2 u_databuf 2
-  u_mesh_out 4 u_mem_if 4 u_snoop 4
-}
+# Read the block's units
+# UNIT_TABLE sets unit_pattern, whose first group takes the unit from a cell or net name, and unit_groups, which
+# maps each unit to a GUI highlight group.
+source $::env(UNIT_TABLE)
 
 # Take the unit from the instance name
 set unit [dict create]
@@ -23,7 +19,7 @@ foreach inst [$block getInsts] {
     continue
   }
   lappend cells $inst
-  if {[regexp {^(u_[a-z_]+)\.} [$inst getName] -> prefix]} {
+  if {[regexp $unit_pattern [$inst getName] -> prefix]} {
     dict set unit $inst $prefix
   }
 }
@@ -39,7 +35,7 @@ foreach inst $cells {
   set votes [dict create]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [regexp {^(u_[a-z_]+)\.} [$net getName] -> prefix]} {
+    if {$net ne "NULL" && [regexp $unit_pattern [$net getName] -> prefix]} {
       dict incr votes $prefix
     }
   }
@@ -100,11 +96,11 @@ while {1} {
   puts "place units: round $round gave [dict size $found] cells a unit"
 }
 
-# Highlight the four unit groups
+# Highlight the unit groups
 set counts [dict create]
 dict for {inst prefix} $unit {
-  if {[dict exists $groups $prefix]} {
-    gui::highlight_inst [$inst getName] [dict get $groups $prefix]
+  if {[dict exists $unit_groups $prefix]} {
+    gui::highlight_inst [$inst getName] [dict get $unit_groups $prefix]
     dict incr counts $prefix
   }
 }
