@@ -54,6 +54,9 @@ export PLACE_PINS_ARGS = -min_distance $(IO_MIN_DISTANCE) -min_distance_in_track
 
 # Scan chains
 # Chains are stitched by location after global placement, so that they do not pull the logic apart.
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_IN_PORT = scan_in
+export SCAN_OUT_PORT = scan_out
 export SCAN_CHAINS = 16
 export SCAN_CHAIN_LENGTH = 1000
 export SCAN_SEPARATE_CLOCK = pclk

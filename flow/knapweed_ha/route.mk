@@ -5,6 +5,7 @@ ROUTE_LIBRARY := $(abspath $(ROUTE_HOME)/../lib)
 
 # Clock tree
 # Repair runs in the hook once the constraints are read again against the built tree.
+export CLOCK_PORT = core_clk
 export MACRO_CLOCK_PIN = clk
 # A macro clock buffer counts this much more distance to a leaf for each one already on that leaf's input net
 export CLOCK_MACRO_SPREAD_UM = 30

@@ -29,10 +29,11 @@ estimate_parasitics -placement
 
 # Trim and pad the balance buffers
 # The second pass trims again where the pads lifted the earliest sinks.
-report_clock_insertion core_clk slow $::env(REPORTS_DIR)/4_cts_clock_insertion_unbalanced.txt
+set clock $::env(CLOCK_PORT)
+report_clock_insertion $clock slow $::env(REPORTS_DIR)/4_cts_clock_insertion_unbalanced.txt
 foreach pass { 1 2 } {
-  trim_delay_buffers core_clk slow $::env(CLOCK_BALANCE_ROUNDS)
-  pad_early_gates core_clk slow $::env(CLOCK_BUF_CELL) $::env(CLOCK_BALANCE_ROUNDS)
+  trim_delay_buffers $clock slow $::env(CLOCK_BALANCE_ROUNDS)
+  pad_early_gates $clock slow $::env(CLOCK_BUF_CELL) $::env(CLOCK_BALANCE_ROUNDS)
 }
 
 # Read the constraints once more, since the port budgets follow the mean register arrival
@@ -43,7 +44,7 @@ estimate_parasitics -placement
 # Reorder the chains against the built tree, ahead of hold repair
 scan_reorder $::env(SCAN_CHAINS) slow $::env(SCAN_REORDER_STEP_PS) $::env(SCAN_NO_TAIL_PATTERN)
 estimate_parasitics -placement
-report_clock_insertion core_clk slow $::env(REPORTS_DIR)/4_cts_clock_insertion.txt
+report_clock_insertion $clock slow $::env(REPORTS_DIR)/4_cts_clock_insertion.txt
 write_endpoint_slack 4_cts_before_repair slow 500
 
 # Repair setup and hold on the built tree, setup to the stage margin
@@ -55,8 +56,8 @@ global_connect
 estimate_parasitics -placement
 
 # Report the stage
-report_clock_insertion core_clk slow $::env(REPORTS_DIR)/4_cts_clock_insertion.txt
-report_clock_levels core_clk slow $::env(REPORTS_DIR)/4_cts_clock_levels.txt
+report_clock_insertion $clock slow $::env(REPORTS_DIR)/4_cts_clock_insertion.txt
+report_clock_levels $clock slow $::env(REPORTS_DIR)/4_cts_clock_levels.txt
 report_stage_timing 4_cts
 write_endpoint_slack 4_cts slow 500
 foreach corner $::env(CORNERS) {

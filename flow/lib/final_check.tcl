@@ -15,8 +15,9 @@ set scene [lindex $::env(CORNERS) 0]
 
 # Check clock insertion and skew with the macro clock pins
 set failures {}
-lassign [report_clock_insertion core_clk $scene $::env(REPORTS_DIR)/6_final_clock_insertion.txt] insertion skew
-report_clock_levels core_clk $scene $::env(REPORTS_DIR)/6_final_clock_levels.txt
+set clock $::env(CLOCK_PORT)
+lassign [report_clock_insertion $clock $scene $::env(REPORTS_DIR)/6_final_clock_insertion.txt] insertion skew
+report_clock_levels $clock $scene $::env(REPORTS_DIR)/6_final_clock_levels.txt
 if { $insertion > $::env(CLOCK_INSERTION_MAX_PS) } {
   lappend failures [format "insertion %.1f ps is over %s ps" $insertion $::env(CLOCK_INSERTION_MAX_PS)]
 }

@@ -18,7 +18,7 @@ foreach corner $::env(CORNERS) {
 # Report the stage
 report_stage_timing $::env(EXTRACT_STAGE)
 write_endpoint_slack $::env(EXTRACT_STAGE) slow 500
-report_clock_insertion core_clk slow $::env(REPORTS_DIR)/$::env(EXTRACT_STAGE)_clock_insertion.txt
+report_clock_insertion $::env(CLOCK_PORT) slow $::env(REPORTS_DIR)/$::env(EXTRACT_STAGE)_clock_insertion.txt
 foreach corner $::env(CORNERS) {
   set scene [sta::find_scene $corner]
   puts [format "route extract: %s corner %s setup WNS %.1f ps, hold WNS %.1f ps" $::env(EXTRACT_STAGE) $corner \

@@ -4,8 +4,8 @@ source $::env(PROJECT_DIR)/flow/lib/common.tcl
 source $::env(PROJECT_DIR)/flow/lib/clock_report.tcl
 
 # Report the stage after global route repair
-report_clock_insertion core_clk slow $::env(REPORTS_DIR)/5_1_grt_clock_insertion.txt
-report_clock_levels core_clk slow $::env(REPORTS_DIR)/5_1_grt_clock_levels.txt
+report_clock_insertion $::env(CLOCK_PORT) slow $::env(REPORTS_DIR)/5_1_grt_clock_insertion.txt
+report_clock_levels $::env(CLOCK_PORT) slow $::env(REPORTS_DIR)/5_1_grt_clock_levels.txt
 report_stage_timing 5_1_grt
 write_endpoint_slack 5_1_grt slow 500
 foreach corner $::env(CORNERS) {

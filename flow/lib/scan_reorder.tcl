@@ -25,7 +25,7 @@ proc scan_next_input { net } {
   return "NULL"
 }
 
-# Follow a chain from the net on its scan_in port to the flop that drives its scan_out port
+# Follow a chain from the net on its scan input port to the flop that drives its scan output port
 proc scan_chain_flops { net } {
   set flops {}
   while { $net ne "NULL" } {
@@ -59,15 +59,15 @@ proc scan_buffered_driver { net } {
 # Order each chain from the latest clocked flop to the earliest, in steps of a bucket, keeping the order by place
 # within a step. A shift path then never captures later than it launches, so the chains need hold repair only where
 # two flops share a step.
-# The last flop stays last, and the chain's output is not rewired. By this stage the scan_out port may hang on a
+# The last flop stays last, and the chain's output is not rewired. By this stage the scan output port may hang on a
 # repair buffer that also drives functional loads: rewiring that buffer's input to a new last flop changed the
 # logic of 475 registers in run 007.
 proc scan_reorder { chain_count scene bucket_ps tail_pattern } {
   set block [ord::get_db_block]
   sta::worst_slack_cmd max
   for { set chain 0 } { $chain < $chain_count } { incr chain } {
-    set in_port [$block findBTerm "scan_in\[$chain\]"]
-    set out_port [$block findBTerm "scan_out\[$chain\]"]
+    set in_port [$block findBTerm "$::env(SCAN_IN_PORT)\[$chain\]"]
+    set out_port [$block findBTerm "$::env(SCAN_OUT_PORT)\[$chain\]"]
     set head [scan_input_net $in_port]
     set flops [scan_chain_flops $head]
     if { [llength $flops] == 0 } {
@@ -75,7 +75,7 @@ proc scan_reorder { chain_count scene bucket_ps tail_pattern } {
     }
     set sink [scan_output_pin $out_port]
     if { [scan_buffered_driver [$sink getNet]] ne [lindex $flops end] } {
-      utl::error FLW 916 "scan reorder: chain $chain does not end at scan_out\[$chain\]"
+      utl::error FLW 916 "scan reorder: chain $chain does not end at [$out_port getName]"
     }
 
     # Rank the flops by clock arrival, all but the last

@@ -160,11 +160,11 @@ foreach chain $chains {
 }
 set chains $fixed
 
-# Wire each chain from its scan_in port through the flops to its scan_out port
+# Wire each chain from its scan input port through the flops to its scan output port
 set chain 0
 foreach flops $chains {
-  set in_port [$block findBTerm "scan_in\[$chain\]"]
-  set out_port [$block findBTerm "scan_out\[$chain\]"]
+  set in_port [$block findBTerm "$::env(SCAN_IN_PORT)\[$chain\]"]
+  set out_port [$block findBTerm "$::env(SCAN_OUT_PORT)\[$chain\]"]
   if { $in_port eq "NULL" || $out_port eq "NULL" } {
     utl::error FLW 914 "scan stitch: no port for chain $chain"
   }
@@ -182,7 +182,7 @@ foreach flops $chains {
     }
   }
 
-  # Drive the scan_out port from the last flop, and drop the tie cell that held it low
+  # Drive the scan output port from the last flop, and drop the tie cell that held it low
   set sink [scan_output_pin $out_port]
   set old_net [$sink getNet]
   $sink disconnect

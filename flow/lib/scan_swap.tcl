@@ -4,9 +4,9 @@ set block [ord::get_db_block]
 set top_module [$block getTopModule]
 
 # Find the scan enable net
-set scan_enable_port [$block findBTerm scan_en]
+set scan_enable_port [$block findBTerm $::env(SCAN_ENABLE_PORT)]
 if { $scan_enable_port eq "NULL" || [$scan_enable_port getNet] eq "NULL" } {
-  utl::error FLW 901 "scan swap: no net on port scan_en"
+  utl::error FLW 901 "scan swap: no net on port $::env(SCAN_ENABLE_PORT)"
 }
 set scan_enable [$scan_enable_port getNet]
 
