@@ -46,9 +46,9 @@ proc clock_root { net } {
 
 # Hang each held macro clock pin on its own buffer beside the nearest ungated leaf driver of its clock.
 # The buffer takes the leaf's input net, so the macro sees one stage as the leaf registers do. Hung on the leaf
-# itself, the macro's 25 fF clock pin and its wire slowed that leaf and its registers too. Each buffer already on
-# a leaf's input net counts spread_um more distance, since five hint macros on one such net (run 010 and after)
-# made it and its 11 leaves the latest of the tree by up to 25 ps.
+# itself, the macro's clock pin and its wire slowed that leaf and its registers too. Each buffer already on a leaf's
+# input net counts spread_um more distance, since several macros hung on one such net made it and its leaves the
+# latest of the tree.
 proc hang_macro_clocks { pin_name buffer_cell spread_um } {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_cell]

@@ -1,8 +1,7 @@
 # Split wide clock leaves
-# The tree builder clusters leaves only on a clock net of more than 200 registers. Below that, as behind each
-# tracker entry's payload gate (101 registers), it ends its H-tree on eight buffers, and since synthesis and
-# placement spread one entry's payload bits across the whole tracker, each such buffer drove 9 to 21 registers
-# spread up to 90 um (width plus height). In run 008 their clock pins read up to 120 ps of slew at SS on the
+# The tree builder clusters leaves only on a clock net of more than 200 registers. Below that, as behind a clock
+# gate of about a hundred registers, it ends its H-tree on a few buffers, and where placement spreads the gate's
+# registers across the block, each such buffer drives registers far apart and their clock pins see high slew on the
 # extracted route. Here every clock net whose loads are all register clock pins, and whose driver and loads spread
 # wider than a limit, is cut by halves along the longer side into groups of loads within a smaller limit, and each
 # group gets a buffer of its own at its centre. All the registers of a split net get the same extra stage, so the net's own

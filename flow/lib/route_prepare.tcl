@@ -1,7 +1,7 @@
 # Global route preparation
 
-# Leave 20% of each layer for the detailed router instead of the kit's 25%. At 25% the block kept 14 overflows
-# beside the data macros after 60 congestion iterations, and the router asked for 19%.
+# Reserve GRT_LAYER_ADJUSTMENT of each layer for the detailed router instead of the kit's 25%. At the kit's share,
+# overflows beside macros can outlast every congestion iteration (run 005).
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GRT_LAYER_ADJUSTMENT)
 
 # Keep clock nets on the kit's clock layers (M4 and up). The kit sets them at the floorplan, but the range lives in
