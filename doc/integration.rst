@@ -6,6 +6,10 @@ north, the three socket links to the east and the memory controller to the south
 on the west edge. The port list, encodings and ordering rules are given in the Knapweed-HA interface. These notes
 tell you what the chip must provide at that boundary and which views you receive.
 
+Limits are the specification's. A figure marked (run 010) was measured in the run recorded as "010 Clean rebuild
+and whole sign-off", by the flow, its sign-off or its hand-off views, and must be refreshed from the release run.
+The block is not signed off yet.
+
 Port rules
 ----------
 
@@ -39,6 +43,78 @@ rules in the Knapweed-HA interface, Port rules for the peers, and every peer mus
 Every peer may hold a ready low for as long as it likes. The block holds ``mesh_ack_ready`` and ``mem_wack_ready``
 low only while the core is in reset. A peer must not make an acknowledge wait for anything else.
 
+Pins
+----
+
+The outline is fixed: the die is 145.584 by 203.040 um. Every interface has its pins on one edge, in order within a
+span of that edge. The signal pins stand on M4 on the east and west edges and on M5 on the north and south edges,
+at least two tracks apart, and at least 1.08 um from each die corner. Spans are measured from the south-west corner,
+along x on the north and south edges and along y on the east and west edges. The exact position of every pin is in
+the LEF view.
+
+.. list-table:: Pin spans (run 010)
+   :header-rows: 1
+   :widths: 12 12 30 20 10
+
+   * - Edge
+     - Layer
+     - Interface
+     - Span (um)
+     - Pins
+   * - North
+     - M5
+     - ``mesh_req_*``
+     - 1.080 to 67.380
+     - 98
+   * -
+     -
+     - ``mesh_ack_*``
+     - 67.380 to 72.792
+     - 8
+   * -
+     -
+     - ``mesh_rsp_*``
+     - 72.792 to 144.504
+     - 307
+   * - East
+     - M4
+     - ``sock0_dat_*``, ``sock1_dat_*``, ``sock2_dat_*``
+     - 1.080 to 101.520, from socket 0 in the south
+     - 795
+   * -
+     -
+     - ``sockK_snp_*`` and ``sockK_rsp_*``, from socket 0 in the south
+     - 101.520 to 201.960
+     - 180
+   * - South
+     - M5
+     - ``mem_req_*``
+     - 1.080 to 72.792
+     - 49
+   * -
+     -
+     - ``mem_rdat_*``, ``mem_wdat_*``, ``mem_wack_*``
+     - 72.792 to 144.504
+     - 538
+   * - West
+     - M4
+     - ``pclk``, ``presetn``, ``apb_*``
+     - 1.080 to 100.520
+     - 83
+   * -
+     -
+     - ``core_clk``
+     - 101.020 to 102.020
+     - 1
+   * -
+     -
+     - ``core_rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 102.520 to 201.960
+     - 35
+
+The spans follow from the pin placement script and the frozen outline, and the LEF of run 010 has 1,094 signal
+pins on M4 and 1,000 on M5.
+
 Clocks
 ------
 
@@ -59,6 +135,42 @@ Clocks
      - Asynchronous to ``core_clk``. The block synchronizes every signal that crosses.
 
 In scan shift both clocks run at 10 ns. No port of the block uses a divided clock.
+
+The chip balances its tree for ``core_clk`` against the block's clock arrival at its registers, with the mesh stop
+and the LLC slice beside it. The figures below count from the ``core_clk`` pin driven by a BUFx8, as the block's
+SDC assumes.
+
+.. list-table:: Clock arrival, core_clk
+   :header-rows: 1
+   :widths: 52 16 32
+
+   * - Figure
+     - Limit
+     - Run 010
+   * - Insertion delay, latest register, SS
+     - 350 ps
+     - 344.9 ps
+   * - Earliest register, SS
+     -
+     - 258.8 ps
+   * - Skew over registers and macro clock pins, SS
+     - 80 ps
+     - 86.1 ps, missed
+   * - Macro clock pins, SS
+     -
+     - 293.5 to 328.9 ps
+   * - Mean arrival at the registers, from which the port budgets count
+     -
+     - 271.0 ps at SS, 216.1 ps at TT, 188.7 ps at FF
+   * - Skew of the port registers about that mean, SS
+     - 62.5 ps
+     - 34.0 ps
+
+The first four rows are the flow's final check on the extracted block, and the last two the sign-off's clock
+check. The ``pclk`` tree's mean arrival is 119.6 ps at SS (run 010, sign-off). The Liberty views carry the
+``core_clk`` tree as its minimum and maximum clock tree paths: 219.0 to 338.4 ps in the slow view and 158.2 to
+241.3 ps in the fast view (run 010). They are written without the BUFx8 on the clock pin, and so read lower than
+the figures above.
 
 Port budgets
 ------------
@@ -98,6 +210,34 @@ that path has the least time left inside (655 ps on the mesh ports, 535 ps on th
 memory ports). Do not let a ready input arrive later than its budget says, even where the data inputs have slack to
 spare.
 
+The scan and test pins have a budget of 625 ps against ``core_clk`` in functional mode, and the ``pclk`` chain's
+ports (``scan_in[15]``, ``scan_out[15]``) 625 ps against ``pclk``. The resets are asynchronous and have no budget.
+Inside the block each reset pin reaches its synchronizer within 1,250 ps.
+
+At sign-off no port path missed setup or hold at any corner in either mode (run 010). The block's one hold miss
+lies between two of its flops. The worst port paths in the functional mode were these:
+
+.. list-table:: Port paths with the least slack (run 010, sign-off)
+   :header-rows: 1
+   :widths: 28 42 10 20
+
+   * - Check
+     - Path
+     - Corner
+     - Slack
+   * - Setup, input
+     - ``mesh_rsp_ready`` to ``head_data[263]``, the worst setup path of the block
+     - SS
+     - +4.9 ps
+   * - Setup, output
+     - to ``sock0_dat_ready``
+     - SS
+     - +73.6 ps
+   * - Hold, output
+     - to ``sock2_snp_addr[30]``
+     - FF
+     - +27.4 ps
+
 Resets
 ------
 
@@ -117,22 +257,101 @@ After the release, ``mesh_req_ready`` stays low for the hint walk, which takes 2
 configuration in ``CTRL`` survives a core reset. An APB reset alone returns ``CTRL`` to its defaults and leaves the
 core running.
 
+In test mode (``test_mode`` high) the synchronizers are bypassed and each reset pin resets its domain directly, so
+the tester controls both resets.
+
 Power
 -----
 
-The supply pins are the M8 and M9 straps, VDD and VSS. Connect the chip grid to them along their whole length.
+The supply pins are the block's top two strap layers, VDD and VSS alternating. Connect the chip grid to them along
+their whole length.
 
-The block keeps its static IR drop within 3% of the supply on each rail at SS, counted from its own M9 pins. The
-drops of the levels of a hierarchy add. The drop of the chip grid and the package up to those pins is the chip's
-share and comes on top. The block's power at the sign-off workload is reported by its sign-off run, and the macros
-add 14.6 mW to it (1.2 mW for each hint macro and 2.5 mW for each data macro).
+.. list-table:: Supply straps (first strap from run 010's LEF)
+   :header-rows: 1
+   :widths: 12 18 14 14 14 28
+
+   * - Layer
+     - Direction
+     - Width
+     - Spacing
+     - Pitch
+     - First strap
+   * - M9
+     - north-south
+     - 1.6 um
+     - 3.8 um
+     - 10.8 um
+     - VSS at x 2.28 um
+   * - M8
+     - east-west
+     - 1.6 um
+     - 1.1 um
+     - 5.4 um
+     - VSS at y 0.624 um
+
+Below them the grid has M7 straps that join M6 to M8, M6 and M5 straps, and M1 and M2 rails. The macros take their
+supply on M4 from the M5 straps that cross them. Signals route on M1 to M7 only. The LEF of run 010 has 50 VDD and
+52 VSS pin shapes, 13 and 14 of them on M9, and the sign-off fed the block at those M9 shapes.
+
+The block's share of the chip's IR-drop budget is 3% of the supply on each rail at SS (18.9 mV at 0.63 V), counted
+from its own M9 pins. The drops of the levels add, so the drop of the chip grid and the package up to those pins
+comes on top of the block's, and the chip's budget must hold both. Budget the block at its 3%, because that is the
+limit to which its sign-off holds it, even though it uses less.
+
+.. list-table:: Static IR drop at SS
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Rail
+     - Limit
+     - Drop (run 010)
+   * - VDD
+     - 3%
+     - 0.72% (4.5 mV)
+   * - VSS
+     - 3%
+     - 0.86% (5.4 mV)
+
+The analysis used the sign-off workload's activity and added 1.2 mW for each hint macro and 2.5 mW for each data
+macro, 14.6 mW in all. The block's power on that workload is 58.4 mW (run 010). Both rest on the fakeram macros'
+stated power, so they are estimates.
+
+Test
+----
+
+The block has 16 scan chains on ``scan_in`` and ``scan_out``, at most 1,000 flops each (longest 677, run 010). Chain
+15 holds the ``pclk`` domain alone (62 flops, run 010), and no chain changes clock, so the chains need no lockup
+latch. The clock gates pass the clock through their test enable, which is ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Pins
+     - Functional mode
+     - Scan shift
+   * - ``test_mode``, ``scan_en``
+     - Low
+     - High for the whole shift
+   * - ``core_rst_n``, ``presetn``
+     - Driven by the chip's reset controller
+     - High, released before the shift
+   * - ``core_clk``, ``pclk``
+     - 1.25 ns and 10 ns
+     - 10 ns each, driven separately
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - 625 ps against ``core_clk``
+     - 2,000 ps against each clock
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - 625 ps against ``pclk``
+     - 2,000 ps against each clock
 
 Views
 -----
 
-The hand-off views below are built from the final routed database into ``build/knapweed_ha/views/`` by a
-``make views`` target. The block is not routed yet, so that target does not exist yet and this table gives the views
-that it will build. Nothing under ``build/`` is committed.
+``make handoff`` writes the views from the finished database into ``build/handoff/knapweed_ha/``, and ``make
+handoff-views`` copies the LEF, Liberty and SDC views into ``views/`` to be committed. The views of run 010 were
+written by that target, except the SDC views of the two modes, which were added after it.
 
 .. list-table::
    :header-rows: 1
@@ -146,26 +365,35 @@ that it will build. Nothing under ``build/`` is committed.
      - Merged with the kit's cells. The fakeram macros stand as empty cells, because the kit has no layout for them
    * - LEF
      - ``knapweed_ha.lef``
-     - Abstract with signal pins on M4 and M5, supply pins on M8 and M9, and obstructions on M1 to M7
+     - Abstract with signal pins on M4 and M5 and supply pins on M8 and M9. In run 010's view every layer from M1
+       to M9 is obstructed over the whole block, so chip wires go around it
    * - Liberty
-     - ``knapweed_ha_CORNER.lib``
-     - One file for each of SS, TT and FF, each written in a session with that corner alone, from the functional SDC
-       without driving cells, so that the arcs carry no outside driver
+     - ``knapweed_ha_slow.lib``, ``knapweed_ha_fast.lib``
+     - One file for SS and one for FF, each written in a session with that corner alone, from the block's SDC
+       without driving cells and output loads, so that the arcs carry no outside driver
    * - Netlist
      - ``knapweed_ha.v``
      - Final netlist with the scan chains stitched
    * - SPEF
-     - ``knapweed_ha_CORNER.spef``
-     - Extracted parasitics for each corner
+     - ``knapweed_ha.spef``
+     - Extracted parasitics. One set of extraction rules serves both corners
    * - SDC
-     - ``func.sdc``, ``shift.sdc``
-     - The committed constraints of the two modes, in ps and fF
+     - ``knapweed_ha_func.sdc``, ``knapweed_ha_shift.sdc``
+     - The committed constraints of the two modes, written out on the finished block with propagated clocks
 
 Time the block at the chip with one corner loaded at a time. With several corners loaded, a view can take the slow
 corner's clock to output at the fast corner, which hides hold misses at the boundary.
 
-Test
-----
+What the chip must keep
+-----------------------
 
-The block has 16 scan chains on ``scan_in`` and ``scan_out``. One of them holds the ``pclk`` domain alone. Shift
-runs at 10 ns on both clocks with ``scan_en`` and ``test_mode`` high. In functional use both must be low.
+* The outline, the pins and their layers as the LEF view gives them. The outline was fixed at RTL freeze.
+* The port rules of every peer, and every port's outside delay within its budget, the ready inputs above all.
+* Input edges no slower than a BUFx2 gives, at most 4 fF on each output, and a strong driver (the SDC assumes a
+  BUFx8) on each clock pin.
+* The ``core_clk`` tree balanced to the block's mean register arrival, with the mesh stop and the LLC slice beside
+  it.
+* Both clocks running during a reset, the reset lengths of the Knapweed-HA interface, Resets, and the peers drained
+  or reset with the core.
+* ``test_mode`` and ``scan_en`` low in functional use.
+* The supply connected along every M8 and M9 strap, and the chip's share of the IR drop on top of the block's 3%.
