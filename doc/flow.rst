@@ -3,7 +3,7 @@ Knapweed-HA flow
 
 The Knapweed-HA flow takes a block from its RTL to a routed, extracted and repaired GDS on the ASAP7 PDK. It runs
 OpenROAD-flow-scripts (ORFS) from make, with a small library of Tcl and Python scripts that ORFS calls at its hooks
-and that make calls between its steps. The LLC slice and the mesh stop take the flow over unchanged. Each block
+and that make calls between its steps. The LLC slice and the mesh stop are to take the flow over unchanged. Each block
 brings its own block folder and constraints, and shares the library, the technology set-up and the make files.
 
 The flow is spread over four places:
@@ -111,7 +111,7 @@ either ``inputs unchanged`` or the inputs that changed.
 
 A stage's inputs are:
 
-* the ORFS variables that ORFS lists for that stage or for every stage, resolved once a run into
+* the ORFS variables that ORFS lists for that stage or for every stage, resolved at each make call into
   ``build/<block>/variables.txt``, and the files that they name outside ``build/<block>``;
 * the block's own variables (any variable that ORFS does not know), which count for every stage after synthesis
   unless a settings list leaves them out;
