@@ -170,9 +170,7 @@ folder ``flow/<block>``, the constraints and the sign-off configuration. The lib
 block from the settings below, so nothing in it is edited.
 
 The floorplan and scan check (``scripts/check_floorplan.py``, which ``check.mk`` and ``signoff.mk`` call) holds this
-block's own targets, and the simulation, model, scan shift and sign-off scripts belong to each project too. Note
-that ``layout-picture`` and ``routed-picture`` in ``check.mk`` still write their pictures under Knapweed-HA's file
-names.
+block's own targets, and the simulation, model, scan shift and sign-off scripts belong to each project too.
 
 Block folder
 ~~~~~~~~~~~~

@@ -11,7 +11,7 @@ check-floorplan: $(PLACED_DB)
 layout-picture: $(PLACED_DB)
 	PLACED_DB=$(PLACED_DB) IMAGE_FILE=$(WORK_HOME)/placed_full.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -gui flow/lib/place_image.tcl
-	convert $(WORK_HOME)/placed_full.png -resize 480x -colors 32 $(CURDIR)/doc/knapweed_ha_placed.png
+	convert $(WORK_HOME)/placed_full.png -resize 480x -colors 32 $(CURDIR)/doc/$(BLOCK)_placed.png
 
 # Placement picture with the main units in colour
 # Give UNIT_DB to draw another run's placed database. The block's unit table names the units and their colours.
@@ -32,4 +32,4 @@ unit-picture: $(UNIT_DB)
 routed-picture: $(RESULTS)/6_final.gds
 	PLACED_DB=$(RESULTS)/6_final.odb IMAGE_FILE=$(WORK_HOME)/routed_full.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -gui flow/lib/place_image.tcl
-	convert $(WORK_HOME)/routed_full.png -resize 480x -colors 64 $(CURDIR)/doc/knapweed_ha_routed.png
+	convert $(WORK_HOME)/routed_full.png -resize 480x -colors 64 $(CURDIR)/doc/$(BLOCK)_routed.png

@@ -97,7 +97,7 @@ place: $(PLACED_DB)
 $(STAMPS)/place.json: $(VARIABLES) $(RESULTS)/2_floorplan.odb FORCE
 	@$(STAMP) --stage place --variables $(VARIABLES) --after $(STAMPS)/floorplan.json --out $@ \
 	  --exclude $(CLOCK_SETTINGS) \
-	  --files "flow/$(BLOCK)/place*" "flow/lib/place*" flow/lib/scan_stitch.tcl flow/lib/scan_ports.tcl \
+	  --files "flow/$(BLOCK)/place*" flow/lib/place_finish.tcl flow/lib/scan_stitch.tcl flow/lib/scan_ports.tcl \
 	    flow/lib/common.tcl
 
 $(PLACED_DB): $(STAMPS)/place.json

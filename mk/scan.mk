@@ -1,6 +1,6 @@
 # Scan shift simulation
 
-NETLIST ?= build/knapweed_ha/results/asap7/knapweed_ha/base/6_final.v
+NETLIST ?= $(RESULTS)/6_final.v
 FLOW_HOME ?= /opt/orfs/flow
 SCAN_PYTHON ?= python3
 SCAN_SIMULATOR ?= icarus

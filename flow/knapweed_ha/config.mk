@@ -25,7 +25,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
 # Corner and threshold flavours
-# LVT comes first, so flops and clock buffers are LVT. SLVT is allowed, and synthesis fails above 35% of cells.
+# LVT comes first, so flops are LVT; the clock tree takes the SLVT buffers of the cell lists. SLVT is allowed, and
+# synthesis fails above 35% of cells.
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export SLVT_MAX_PCT = 35
