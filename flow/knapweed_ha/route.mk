@@ -9,7 +9,10 @@ export CLOCK_PORT = core_clk
 export MACRO_CLOCK_PIN = clk
 # A macro clock buffer counts this much more distance to a leaf for each one already on that leaf's input net
 export CLOCK_MACRO_SPREAD_UM = 30
-export CLOCK_BALANCE_ROUNDS = 40
+export CLOCK_BALANCE_ROUNDS = 10
+# The balance pads early gates and leaves until the skew with the macros is within this, which leaves room under
+# the specification's 80 ps for the route
+export CLOCK_PAD_SKEW_PS = 55
 export CLOCK_INSERTION_MAX_PS = 350
 export CLOCK_SKEW_MAX_PS = 80
 export BLOCK_SDC = $(PROJECT_DIR)/constraints/func.sdc

@@ -125,90 +125,116 @@ proc trim_delay_buffers { clock_name scene rounds } {
   }
 }
 
-# Put a buffer in front of the clock gate of the earliest register, while the gate's latest register stays
-# under the latest sink. Some gated branches end a balance buffer short. Where the gate's registers leave no room
-# (a leaf split has put a stage on some of its leaves only), or the register is behind no gate (the tree builder
-# hangs an odd register on a branch net above the leaves), the buffer goes in front of the registers on the earliest
-# register's own net instead.
-proc pad_early_gates { clock_name scene buffer_cell rounds } {
+# Put a buffer in front of the clock gates of the earliest registers, while each gate's latest register stays
+# under the latest sink. Some gated branches end a balance buffer short. Where a gate's registers leave no room
+# (a leaf split has put a stage on some of its leaves only), or a register is behind no gate (the tree builder
+# hangs an odd register on a branch net above the leaves), the buffer goes in front of the registers on that
+# register's own net instead. Each round pads every gate or net with a register within band_ps of the earliest,
+# then estimates the parasitics once. Padding stops at a skew of target_ps, since every pad also loads the branch
+# above it and a round of a hundred pads made the macros on those branches 15 ps later.
+proc pad_early_gates { clock_name scene buffer_cell rounds target_ps { band_ps 5.0 } } {
   set block [ord::get_db_block]
   set dbu [expr { double([$block getDbUnitsPerMicron]) }]
   set step 22.0
   for { set round 0 } { $round < $rounds } { incr round } {
     set arrivals [sink_arrivals $clock_name $scene]
     set order [lsort -real -stride 2 -index 1 $arrivals]
-    set earliest_pin [lindex $order 0]
     set earliest [lindex $order 1]
     set latest [lindex $order end]
+    if { $latest - $earliest <= $target_ps } {
+      puts [format "clock balance: earliest %.1f ps, latest %.1f ps, skew within %s ps" $earliest $latest $target_ps]
+      break
+    }
 
-    # Find the gate above the earliest register, and its latest register
-    set gate ""
+    # Map each register below a gate to that gate, and each gate to its latest register
+    set gate_of [dict create]
+    set gate_high [dict create]
     foreach inst [$block getInsts] {
       if { ![string match "ICG*" [[$inst getMaster] getName]] } {
         continue
       }
-      set below [sinks_below [[$inst findITerm GCLK] getNet]]
-      if { [lsearch -exact $below $earliest_pin] >= 0 } {
-        set gate $inst
-        break
-      }
-    }
-    set high $earliest
-    if { $gate ne "" } {
-      foreach pin $below {
+      set high ""
+      foreach pin [sinks_below [[$inst findITerm GCLK] getNet]] {
         if { [dict exists $arrivals $pin] } {
-          set high [expr { max($high, [dict get $arrivals $pin]) }]
+          dict set gate_of $pin $inst
+          set arrival [dict get $arrivals $pin]
+          set high [expr { $high eq "" ? $arrival : max($high, $arrival) }]
         }
+      }
+      if { $high ne "" } {
+        dict set gate_high $inst $high
       }
     }
 
-    # Choose the gate, or else the registers on the earliest register's net
-    if { $gate ne "" && $high + $step <= $latest } {
-      set loads [list [sta::find_pin "[$gate getName]/CLK"]]
-      set box [$gate getBBox]
-      set probe "[$gate getName]/CLK"
-      set what [$gate getName]
-    } else {
-      set inst [$block findInst [file dirname $earliest_pin]]
-      set net [[$inst findITerm [file tail $earliest_pin]] getNet]
-      set loads {}
-      set high $earliest
-      foreach iterm [$net getITerms] {
-        set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        if { [$iterm isInputSignal] && [dict exists $arrivals $pin] } {
-          lappend loads [sta::find_pin $pin]
-          set high [expr { max($high, [dict get $arrivals $pin]) }]
-        }
-      }
-      if { $high + $step > $latest } {
-        puts [format "clock balance: earliest %.1f ps at %s, whose net's latest register at %.1f ps leaves no room" \
-          $earliest $earliest_pin $high]
+    # Choose a gate, or else the registers on the net, for each register in the early band
+    set units [dict create]
+    foreach { pin arrival } $order {
+      if { $arrival > $earliest + $band_ps } {
         break
       }
-      set box [$inst getBBox]
-      set probe $earliest_pin
-      set what "[llength $loads] registers on [$net getName]"
+      if { [dict exists $gate_of $pin] } {
+        set gate [dict get $gate_of $pin]
+        if { [dict exists $units [$gate getName]] } {
+          continue
+        }
+        if { [dict get $gate_high $gate] + $step <= $latest } {
+          dict set units [$gate getName] [list [list "[$gate getName]/CLK"] [$gate getBBox]]
+          continue
+        }
+      }
+      set inst [$block findInst [file dirname $pin]]
+      set net [[$inst findITerm [file tail $pin]] getNet]
+      if { [dict exists $units [$net getName]] } {
+        continue
+      }
+      set loads {}
+      set high $arrival
+      foreach iterm [$net getITerms] {
+        set load "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        if { [$iterm isInputSignal] && [dict exists $arrivals $load] } {
+          lappend loads $load
+          set high [expr { max($high, [dict get $arrivals $load]) }]
+        }
+      }
+      if { $high + $step <= $latest } {
+        dict set units [$net getName] [list $loads [$inst getBBox]]
+      }
+    }
+    if { [dict size $units] == 0 } {
+      puts [format "clock balance: earliest %.1f ps, latest %.1f ps, no gate or net in the early band has room" \
+        $earliest $latest]
+      break
     }
 
-    # Add the buffer
-    set index 0
-    while { [$block findInst "clkpad_$index"] ne "NULL" } {
-      incr index
+    # Add a buffer in front of each
+    set probes {}
+    dict for { name unit } $units {
+      lassign $unit loads box
+      set index 0
+      while { [$block findInst "clkpad_$index"] ne "NULL" } {
+        incr index
+      }
+      lappend probes [list [lindex $loads 0] [pin_arrival [lindex $loads 0] $clock_name $scene]]
+      insert_buffer -buffer_cell $buffer_cell -load_pins [lmap load $loads { sta::find_pin $load }] \
+        -location [list [expr { [$box xMin] / $dbu }] [expr { [$box yMin] / $dbu }]] \
+        -buffer_name "clkpad_$index" -net_name "clknet_pad_$index"
+      set probe [lindex $loads 0]
+      [[[$block findInst [file dirname $probe]] findITerm [file tail $probe]] getNet] setSigType CLOCK
     }
-    set before [pin_arrival $probe $clock_name $scene]
-    insert_buffer -buffer_cell $buffer_cell -load_pins $loads \
-      -location [list [expr { [$box xMin] / $dbu }] [expr { [$box yMin] / $dbu }]] \
-      -buffer_name "clkpad_$index" -net_name "clknet_pad_$index"
-    [[[$block findInst [file dirname $probe]] findITerm [file tail $probe]] getNet] setSigType CLOCK
     estimate_parasitics -placement
     sta::worst_slack_cmd max
-    set added [expr { [pin_arrival $probe $clock_name $scene] - $before }]
-    puts [format "clock balance: earliest %.1f ps, latest %.1f ps, buffer before %s adds %.1f ps" \
-      $earliest $latest $what $added]
-    if { $added < 1.0 } {
-      utl::error FLW 932 "clock balance: the buffer before $what did not delay it"
+    set added {}
+    foreach probe $probes {
+      lassign $probe pin before
+      lappend added [expr { [pin_arrival $pin $clock_name $scene] - $before }]
     }
-    set step [expr { max(10.0, $added) }]
+    set least [tcl::mathfunc::min {*}$added]
+    puts [format "clock balance: earliest %.1f ps, latest %.1f ps, buffers before %d gates or nets add %.1f to %.1f ps" \
+      $earliest $latest [dict size $units] $least [tcl::mathfunc::max {*}$added]]
+    if { $least < 1.0 } {
+      utl::error FLW 932 "clock balance: a pad buffer did not delay its registers"
+    }
+    set step [expr { max(10.0, [tcl::mathfunc::max {*}$added]) }]
   }
   detailed_placement
   estimate_parasitics -placement

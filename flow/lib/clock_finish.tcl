@@ -33,7 +33,7 @@ set clock $::env(CLOCK_PORT)
 report_clock_insertion $clock slow $::env(REPORTS_DIR)/4_cts_clock_insertion_unbalanced.txt
 foreach pass { 1 2 } {
   trim_delay_buffers $clock slow $::env(CLOCK_BALANCE_ROUNDS)
-  pad_early_gates $clock slow $::env(CLOCK_BUF_CELL) $::env(CLOCK_BALANCE_ROUNDS)
+  pad_early_gates $clock slow $::env(CLOCK_BUF_CELL) $::env(CLOCK_BALANCE_ROUNDS) $::env(CLOCK_PAD_SKEW_PS)
 }
 
 # Read the constraints once more, since the port budgets follow the mean register arrival
