@@ -1,6 +1,6 @@
 # Repair route: detailed route of the nets that the routed block repair took the wires off
-# The router's first pass also reads every routed net's wires in windows of ECO_ROUTE_WINDOW_GCELLS global route
-# cells from the die origin. A wire that joins a pin's shape away from all of the pin's access points, in a window
+# Each pass of the router also reads every routed net's wires, in windows of ECO_ROUTE_WINDOW_GCELLS global route
+# cells set off from the die origin by one of ECO_ROUTE_WINDOW_OFFSETS. A wire that joins a pin's shape away from all of the pin's access points, in a window
 # that holds none of them, stops it with DRT-1231 (a pin without access point) on a net that the repair did not
 # touch. This happens where a routed wire overlaps the pin's shape just across a window edge from the pin's access
 # point. route_access.py lists such nets, and their wires come off here too. Should the router still stop, the make
