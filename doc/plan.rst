@@ -673,6 +673,29 @@ buffers, about 1,800 lie on paths into the macros, about 2,700 on scan shift pat
 read by following each buffer's fanout to the first cell that is not a buffer. The first estimate had put most of the
 growth at the 880 macro inputs, at about five buffers each for the fakeram's 50 ps hold.
 
+Wire estimates
+~~~~~~~~~~~~~~
+
+Until the block is extracted, the flow estimates every wire from one layer RC set: a resistance and a capacitance
+per um of each routing layer and a resistance per via cut, fitted to OpenRCX on a routed database of this block. The
+target is that the estimate lie within 10% of the extracted capacitance for 90% of the nets longer than 20 um of
+routed wire. The estimate compared is the net's routed length on each layer and its vias times the set, which tests
+the values per layer directly. Ground and coupling capacitance count alike, and pin capacitance is left out. The
+flow's own global route estimate of the same nets is reported beside it. The set is fitted on one run and measured
+on a later one. The technology set-up only tightens the kit, so no value of the set lies below the kit's, and the
+fit keeps the kit's value where its own falls below. The values, the fit and the measurement are given in the
+Knapweed-HA layer RC set.
+
+Stage margins
+~~~~~~~~~~~~~
+
+Setup slack after placement, after the clock tree and at global route overstates the slack at sign-off, because
+those stages time estimated wires. The margin of a stage is that overstatement. Derived from runs 007, 009 and 010,
+the margins are 49 ps after placement, 34 ps after the tree and 2 ps at global route, and each stage's setup repair
+aims at its margin plus 5 ps (54, 39 and 7 ps). The target is that, at each of the three stages, slack less its
+margin lie within 40 ps of the sign-off slack for at least 90% of the 200 endpoints with the least setup slack at
+sign-off, measured on a run after the fit. The derivation is given in the Knapweed-HA stage margins.
+
 Port budgets
 ~~~~~~~~~~~~
 
