@@ -66,10 +66,6 @@ export ECO_VT_ROUNDS = 20
 # as SLEW_MARGIN). On run 009's extracted route the guard held no swap back.
 export ECO_MAX_SLEW_PS = 288
 export ECO_SLEW_GUARD_PS = 256
-# The detailed router works in windows of 7 by 7 global route cells, set off from the die origin by 0, -2 and -5
-# cells in turn from pass to pass
-export ECO_ROUTE_WINDOW_GCELLS = 7
-export ECO_ROUTE_WINDOW_OFFSETS = 0 -2 -5
 
 # Leave out antenna repair, since the kit's technology has no antenna rules. With overflows handed on, its
 # reroute also dropped the global routes that the parasitics estimate needs (EST-0005).
