@@ -136,6 +136,7 @@ $(RESULTS)/5_2_drt.odb: $(STAMPS)/route.json
 # Repair on the extracted route: flavour swaps, then buffers for what they leave, then last swaps; then filler cells
 $(STAMPS)/eco.json: $(VARIABLES) $(RESULTS)/5_2_drt.odb FORCE
 	@$(STAMP) --stage route --name eco --variables $(VARIABLES) --after $(STAMPS)/route.json --out $@ \
+	  --text "WINDOWS=$(ROUTE_WINDOW_GCELLS) $(ROUTE_WINDOW_OFFSETS)" \
 	  --files flow/lib/route_extract.tcl flow/lib/route_eco.tcl flow/lib/route_eco_route.tcl flow/lib/route_access.py flow/lib/route_vt.tcl \
 	    flow/lib/route_touchup.tcl flow/lib/route_prepare.tcl flow/lib/common.tcl flow/lib/clock_report.tcl
 
@@ -150,12 +151,17 @@ $(RESULTS)/5_route.odb: $(STAMPS)/eco.json
 	$(call route_step,route_touchup,5_2_touchup)
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
-# List the routed nets that join a pin away from its access points across a window edge of the router's first pass
+# List the routed nets that join a pin away from its access points across a window edge of one of the router's
+# passes. The router works in windows of 7 by 7 global route cells, set off from the die origin by 0, -2 and -5
+# cells in turn from pass to pass.
+ROUTE_WINDOW_GCELLS = 7
+ROUTE_WINDOW_OFFSETS = 0 -2 -5
 .PHONY: eco-access
 eco-access:
 	openroad -python -exit -no_init -threads 1 flow/lib/route_access.py --db $(RESULTS)/5_2_eco_unrouted.odb \
-	  --window-gcells $(ECO_ROUTE_WINDOW_GCELLS) --out $(RESULTS)/5_2_eco_access_nets.txt \
-	  > $(LOGS)/5_2_eco_access.log 2>&1 || { cat $(LOGS)/5_2_eco_access.log; exit 1; }
+	  --window-gcells $(ROUTE_WINDOW_GCELLS) --window-offsets $(ROUTE_WINDOW_OFFSETS) \
+	  --out $(RESULTS)/5_2_eco_access_nets.txt > $(LOGS)/5_2_eco_access.log 2>&1 || \
+	  { cat $(LOGS)/5_2_eco_access.log; exit 1; }
 	@grep "^route access: " $(LOGS)/5_2_eco_access.log
 
 # Route what the repair left unrouted. An attempt that stops on a pin without access point (DRT-1231) names the

@@ -2,6 +2,8 @@
 
 HANDOFF = $(CURDIR)/build/handoff/$(BLOCK)
 HANDOFF_CORNERS = slow fast
+HANDOFF_MODES = func shift
+VIEWS = $(CURDIR)/views
 
 .PHONY: handoff
 
@@ -23,7 +25,22 @@ handoff: $(RESULTS)/6_final.gds
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/$(BLOCK).gds
 	cp $(RESULTS)/6_final.v $(HANDOFF)/$(BLOCK).v
 	cp $(RESULTS)/6_final.spef $(HANDOFF)/$(BLOCK).spef
-	cp $(RESULTS)/6_final.sdc $(HANDOFF)/$(BLOCK).sdc
+	@for mode in $(HANDOFF_MODES); do \
+	  cp $(CURDIR)/constraints/$$mode.sdc $(RESULTS)/6_final_$${mode}_input.sdc; \
+	  $(ORFS) run HANDOFF_SDC_INPUT=6_final_$${mode}_input.sdc HANDOFF_SDC_OUTPUT=$(BLOCK)_$$mode.sdc \
+	    RUN_SCRIPT=$(CURDIR)/flow/lib/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$$mode > /dev/null; \
+	  grep -q "^handoff sdc: $(BLOCK)_$$mode.sdc done" $(LOGS)/handoff_sdc_$$mode.log || \
+	    { echo "handoff: the $$mode SDC did not finish, see $(LOGS)/handoff_sdc_$$mode.log"; exit 1; }; \
+	  cp $(RESULTS)/$(BLOCK)_$$mode.sdc $(HANDOFF)/; \
+	done
 	cp $(RESULTS)/$(BLOCK).lef $(HANDOFF)/$(BLOCK).lef
 	cp $(foreach c,$(HANDOFF_CORNERS),$(RESULTS)/$(BLOCK)_$(c).lib) $(HANDOFF)/
 	@ls -l $(HANDOFF)
+
+# Copy the views that integration reads into views/, to be committed; sign-off compares them with a new build
+.PHONY: handoff-views
+handoff-views:
+	@test -f $(HANDOFF)/$(BLOCK).lef || { echo "handoff-views: run make handoff first"; exit 1; }
+	mkdir -p $(VIEWS)
+	cp $(HANDOFF)/$(BLOCK).lef $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF)/$(BLOCK)_$(c).lib) \
+	  $(foreach m,$(HANDOFF_MODES),$(HANDOFF)/$(BLOCK)_$(m).sdc) $(VIEWS)/

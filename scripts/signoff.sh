@@ -46,6 +46,8 @@ for name in 6_final.odb 6_final.gds 6_final.v 6_final.spef; do
     fi
 done
 
+# The sign-off compares the committed views with the ones built here
+step handoff make handoff
 step signoff signoff_whole
 step fourstate make fourstate
 step scan-shift make scan-shift NETLIST="$results/6_final.v"

@@ -70,6 +70,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--db", required=True)
     parser.add_argument("--window-gcells", type=int, required=True)
+    parser.add_argument("--window-offsets", type=int, nargs="+", required=True,
+                        help="offsets of the router's passes, in global route cells")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -83,23 +85,68 @@ def main():
     y_grid = grid.getGridY() if grid else []
     if len(x_grid) < 2 or len(y_grid) < 2:
         sys.exit(f"route access: FAIL {args.db} has no global route grid")
-    x_step = (x_grid[1] - x_grid[0]) * args.window_gcells
-    y_step = (y_grid[1] - y_grid[0]) * args.window_gcells
-    print(f"route access: windows of {x_step} x {y_step} dbu from {x_grid[0]}, {y_grid[0]}")
+    x_pitch = x_grid[1] - x_grid[0]
+    y_pitch = y_grid[1] - y_grid[0]
+    x_step = x_pitch * args.window_gcells
+    y_step = y_pitch * args.window_gcells
+    print(f"route access: windows of {x_step} x {y_step} dbu, offsets of {args.window_offsets} global route cells")
 
-    def windows(box):
+    # Give the windows of one pass that a box touches
+    def windows(box, offset):
+        x0 = x_grid[0] + offset * x_pitch
+        y0 = y_grid[0] + offset * y_pitch
         return {(i, j)
-                for i in range((box[0] - x_grid[0]) // x_step, (box[2] - x_grid[0]) // x_step + 1)
-                for j in range((box[1] - y_grid[0]) // y_step, (box[3] - y_grid[0]) // y_step + 1)}
+                for i in range((box[0] - x0) // x_step, (box[2] - x0) // x_step + 1)
+                for j in range((box[1] - y0) // y_step, (box[3] - y0) // y_step + 1)}
 
-    # Flag a net whose wire overlaps a pin in a window that holds neither the pin's preferred access point nor
-    # enough of the pin for one: less than 1.5 track pitches of the pin's layer across the window's edge. This
-    # rests on the router placing access points on tracks, and the preferred point is the only one that the
-    # database keeps, so it can flag more nets than it must or, rarely, miss one.
+    tech = db.getTech()
+
+    # Collect the access points of every master pin, of all its access patterns together. The database does not
+    # say which pattern an instance uses, so a point counts for an instance only where it falls on the tracks there.
+    master_points = {}
+    for point in block.getAccessPoints():
+        mpin = point.getMPin()
+        if mpin is None:
+            continue
+        key = (mpin.getMTerm().getMaster().getName(), mpin.getMTerm().getName())
+        master_points.setdefault(key, []).append((point.getLayer().getName(), *point.getPoint()))
+
+    # Read the tracks that an access point on each layer sits on: the vertical and the horizontal tracks of the
+    # layer and the one above it
+    grids = {}
+    for track_grid in block.getTrackGrids():
+        grids[track_grid.getTechLayer().getName()] = track_grid
+    track_cache = {}
+
+    def tracks(layer_name):
+        if layer_name not in track_cache:
+            layer = tech.findLayer(layer_name)
+            above = tech.findRoutingLayer(layer.getRoutingLevel() + 1)
+            xs, ys = [], []
+            for candidate in (layer, above):
+                if candidate is None or candidate.getName() not in grids:
+                    continue
+                track_grid = grids[candidate.getName()]
+                if candidate.getDirection() == "VERTICAL":
+                    xs += [track_grid.getGridPatternX(i) for i in range(track_grid.getNumGridPatternsX())]
+                else:
+                    ys += [track_grid.getGridPatternY(i) for i in range(track_grid.getNumGridPatternsY())]
+            if not xs or not ys:
+                sys.exit(f"route access: FAIL no tracks found for access points on {layer_name}")
+            track_cache[layer_name] = (xs, ys)
+        return track_cache[layer_name]
+
+    def on_tracks(layer_name, x, y):
+        xs, ys = tracks(layer_name)
+        return (any(x >= origin and (x - origin) % step == 0 for origin, count, step in xs)
+                and any(y >= origin and (y - origin) % step == 0 for origin, count, step in ys))
+
+    # Flag a net whose wire overlaps a pin in a window of any pass that holds none of the pin's access points. A
+    # point of another access pattern can fall on this instance's tracks too, so a rare stop can remain.
     pin_cache = {}
     flagged = {}
     checked = 0
-    tech = db.getTech()
+
     for net in block.getNets():
         if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
             continue
@@ -116,11 +163,14 @@ def main():
                                   if box.getTechLayer() is not None
                                   and box.getTechLayer().getType() == "ROUTING"]
             apply, apply_box = transform(inst)
-            access = set()
+            points = []
+            for layer_name, x, y in master_points.get(key, []):
+                x, y = apply(x, y)
+                if on_tracks(layer_name, x, y):
+                    points.append((x, y))
             for point in iterm.getPrefAccessPoints():
                 location = point.getPoint()
-                x, y = apply(location[0], location[1])
-                access |= windows((x, y, x, y))
+                points.append(apply(location[0], location[1]))
             if shapes is None:
                 shapes = wire_shapes(net)
             checked += 1
@@ -133,20 +183,11 @@ def main():
                                min(pin_box[2], shape[2]), min(pin_box[3], shape[3]))
                     if overlap[0] > overlap[2] or overlap[1] > overlap[3]:
                         continue
-                    for window in windows(overlap) - access:
-                        left = x_grid[0] + window[0] * x_step
-                        bottom = y_grid[0] + window[1] * y_step
-                        room = 0
-                        for other_layer, box in pin_boxes:
-                            width = min(box[2], left + x_step) - max(box[0], left)
-                            height = min(box[3], bottom + y_step) - max(box[1], bottom)
-                            if width < 0 or height < 0:
-                                continue
-                            cut_x = box[0] < left or box[2] > left + x_step
-                            cut_y = box[1] < bottom or box[3] > bottom + y_step
-                            across = min(width if cut_x else width + x_step, height if cut_y else height + y_step)
-                            room = max(room, across / (1.5 * tech.findLayer(other_layer).getPitch()))
-                        if room < 1:
+                    for offset in args.window_offsets:
+                        access = set()
+                        for x, y in points:
+                            access |= windows((x, y, x, y), offset)
+                        if windows(overlap, offset) - access:
                             flagged.setdefault(net.getName(), f"{inst.getName()}/{iterm.getMTerm().getName()}")
     print(f"route access: {checked} pins of routed nets read, {len(flagged)} nets join a pin away from its "
           f"access points across a window edge")

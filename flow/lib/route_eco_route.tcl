@@ -1,10 +1,9 @@
 # Repair route: detailed route of the nets that the routed block repair took the wires off
-# The router's first pass also reads every routed net's wires in windows of ECO_ROUTE_WINDOW_GCELLS global route
-# cells from the die origin. A wire that joins a pin's shape away from all of the pin's access points, in a window
+# Each pass of the router also reads every routed net's wires, in windows of ROUTE_WINDOW_GCELLS global route
+# cells set off from the die origin by one of ROUTE_WINDOW_OFFSETS (both in mk/flow.mk). A wire that joins a pin's shape away from all of the pin's access points, in a window
 # that holds none of them, stops it with DRT-1231 (a pin without access point) on a net that the repair did not
-# touch: in runs 008 to 010 the scan enable net of entry_addr[542], whose M2 wire overlapped the pin's M2 shape at
-# x 27.913 to 27.945 um across the window edge at 27.930 um, while the access point lay at 28.917 um.
-# route_access.py lists such nets, and their wires come off here too. Should the router still stop, the make
+# touch. This happens where a routed wire overlaps the pin's shape just across a window edge from the pin's access
+# point. route_access.py lists such nets, and their wires come off here too. Should the router still stop, the make
 # recipe adds the pin to 5_2_eco_access.txt and runs this script again, which then routes the whole block again on
 # the repair stage's guides.
 
