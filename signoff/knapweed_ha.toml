@@ -104,3 +104,17 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flip-flops after synthesis and stitches the chains after placement"
+
+# Hand-off views, written by make handoff and copied into views/ by make handoff-views; the sign-off compares the
+# committed ones with those of the run
+[[rebuilt]]
+committed = "views/knapweed_ha.lef"
+built = "build/handoff/knapweed_ha/knapweed_ha.lef"
+
+[[rebuilt]]
+committed = "views/knapweed_ha_*.lib"
+built = "build/handoff/knapweed_ha/knapweed_ha_*.lib"
+
+[[rebuilt]]
+committed = "views/knapweed_ha_*.sdc"
+built = "build/handoff/knapweed_ha/knapweed_ha_*.sdc"
