@@ -194,6 +194,34 @@ A good case (``tests/cases/margin_good``) must pass. A case in which the tree st
 unreadable slack, a missing report, a margins file without global route, and too few endpoints at sign-off must each
 fail with their own message.
 
+Run 011
+~~~~~~~
+
+Run 011 is the first run measured against the margins, and the first whose stages repaired to them. From its full
+endpoint tables and its final check (``runs/011-stage-margins.csv``):
+
+.. list-table:: Run 011
+   :header-rows: 1
+
+   * - Stage
+     - Margin
+     - Within 40 ps
+     - Worst miss
+   * - After placement
+     - 49 ps
+     - 182 of 200 (91.0%)
+     - +171.0 ps (``u_mesh_out.u_out_gate.u_icg/ENA``)
+   * - After the tree
+     - 34 ps
+     - 180 of 200 (90.0%)
+     - +71.7 ps
+   * - Global route
+     - 2 ps
+     - 188 of 200 (94.0%)
+     - +44.8 ps
+
+Every stage meets the target on this run, the tree stage with no room.
+
 Margins in repair
 -----------------
 
