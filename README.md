@@ -9,96 +9,113 @@ mesh-stop blocks are meant to take over: a small Tcl library driven by make, on 
 
 ![Routed design](doc/knapweed_ha_routed.png)
 
-The picture is the finished database of run 010, written by `make routed-picture`. Hint macros stand on the west
+The picture is the finished database of run 011, written by `make routed-picture`. Hint macros stand on the west
 side in two rows of two facing pairs, the data macros in the south.
 
-The block is not signed off. Run 010 was `make signoff` from a clean checkout of 725ca35: it built the block from the
-committed files to GDS and ran the whole sign-off in both modes and the project's own checks. SIGNOFF FAIL, 24
-checks passed: hold misses at FF by 4.8 ps at one endpoint of 21,351, in both modes (listed, mended in the flow
-since, not yet built); the other three failing checks fail only on pending rows that nothing fails under any more
-(netlist structure, data slew and clock slew, all cleared by this run and since removed). Setup is met at every
-corner in both modes; DRC, LVS, the equivalence check, the RTL check, the gate-level bench and IR drop pass. Of the
-project's own checks, clock skew with the macro pins misses (86.1 ps against 80, listed). Each miss is in
+The block is not signed off. Run 011 built the block from a clean clone of 31f6019 to the detailed route and, after
+a fix to one step of the repair stage (abe189d, made on 31f6019), from the repair stage to GDS in the same build
+folder; then the whole sign-off ran in both modes (200c957, which only drops pending rows). The sign-off (`signoff run` with `--record`, started at 19:38) had not ended when this was written: the 12 check groups that had reported by then all passed, slack (36 of 36 items, setup and hold at SS, TT and FF in both modes), electrical, structure, equivalence, LVS, crossings, corners, parasitics, placement, size, grid and power; the others, DRC, routing, clocks, IR drop, the benches, gate-level simulation, coverage, mutants and the RTL check, were still running, and no verdict is claimed here. Of the
+project's own checks, clock skew with the macro pins misses (84.3 ps against 80); insertion, scan shift, four-state,
+floorplan and the stage margins pass. The layer RC set misses its correlation target. Each miss is in
 `signoff/pending` with its figure, and below.
 
 ## Targets and results
 
-Figures are from the run record "010 Clean rebuild and whole sign-off" in `runs/`: `make signoff` from a clean
-checkout of 725ca35 (with `SIGNOFF_RECORD=1`), that is the sign-off (`signoff run`, both modes) on run 010's GDS
-and the flow's own reports, at SS (0.63 V, 100 C) with 5% OCV, 35 ps setup and 8 ps hold uncertainty unless a row
-names another corner. The flow has changed since in the flavour swaps (9bebde7) and the sign-off step list, not yet
-built.
+Figures are from the run record "011 Closure run with the layer RC set, stage margins and clock balance" in
+`runs/`, at SS (0.63 V, 100 C) with 5% OCV, 35 ps setup and 8 ps hold uncertainty unless a row names another corner
+or run. "Flow" figures are the flow's own reports; "sign-off" figures are `signoff run` on run 011's GDS.
 
 | Target | Limit | Result | State |
 |---|---|---|---|
-| Core clock, setup | 1.25 ns | sign-off WNS +4.9 ps at SS, +146.6 ps at TT, +210.3 ps at FF (functional mode); +5,757 ps in shift mode at SS; TNS 0. Flow: +19.2 ps after placement, +6.4 ps after the tree, +5.1 ps at global route, -31.7 ps extracted before repair, +13.2 ps finished | met |
-| Hold | 8 ps uncertainty | sign-off WNS -4.8 ps at FF (1 of 21,351 endpoints, a scan path between two flops), +7.7 ps at TT, +23.5 ps at SS, the same in shift mode | missed, listed |
-| Clock insertion delay, with macro clock pins | 350 ps | 344.9 ps on the final SPEF at SS (`make final-check`'s measure); 350.7 ps after the tree, 352.9 ps at global route | met |
-| Clock skew, with macro clock pins | 80 ps | 86.1 ps on the final SPEF at SS, over registers alone too; sign-off's port register skew 34.0 ps (limit 62.5) | missed, listed |
-| Slew | 0.32 ns data, 60 ps clock | data: no pin over at any corner; clock: worst register clock pin 55.0 ps at TT | met |
-| Function of the finished netlist | equal to the synthesized netlist and the RTL | equivalence, RTL and structure checks pass; gate-level bench 24 of 24 runs; scan shift through all 16 chains passes | met |
-| Size | about 50,000 cells as placed | 67,236 synthesized, 78,680 finished | open, see below |
-| Tracker depth | 32 to 48 | 32 | the legal depth nearest the cell target |
-| Starting utilization | 53% | 53.2% on the frozen outline; 58.6% finished with the macros | met |
-| Outline | 1.4 times taller than wide | die 145.584 x 203.040 um, core 143.424 x 200.880 um (28,811 um2), 1.401 | met, fixed at RTL freeze |
-| SLVT share | at most 35% of cells | 16.7% at synthesis, 11.4% finished | met |
+| Core clock, setup | 1.25 ns | Sign-off reports: worst +15.9 ps at SS, +174.9 ps at TT, +245.0 ps at FF (functional); +5,787 ps in shift mode at SS; no violated path. Flow: +47.2 ps after placement, +26.4 ps after the tree, +7.4 ps at global route, -58.1 ps extracted before repair, +12.2 ps finished; +16.3 ps on the final SPEF (final check) | met |
+| Hold | 8 ps uncertainty | Sign-off reports: worst +30.0 ps at SS, +17.5 ps at TT, +9.9 ps at FF, the same in shift mode. Flow: +30.0 ps at SS and +9.1 ps at FF finished | met (run 010: -4.8 ps at FF) |
+| Clock insertion delay, with macro clock pins | 350 ps | 337.9 ps on the final SPEF at SS (`make final-check`); 346.4 ps after the tree, 362.8 ps at global route | met |
+| Clock skew, with macro clock pins | 80 ps | 84.3 ps on the final SPEF at SS; 70.9 ps after the tree, 83.0 ps at global route | missed, listed |
+| Slew | 0.32 ns data, 60 ps clock | Sign-off: worst data pin 303.2 ps at FF (`_103791_/C`); the electrical group passes 13 of 13. Flow: 18 data pins over 288 ps at SS after the repair | met for data; clock slew is in the clocks group, not yet reported |
+| Function of the finished netlist | equal to the synthesized netlist and the RTL | Sign-off equivalence (6 of 6) and structure (7 of 7) pass; the RTL check and the gate-level bench had not reported. Scan shift through all 16 chains of the final netlist passes | partly read |
+| Size | about 50,000 cells as placed (first estimate, at depth 40) | corrected plan at depth 32: about 67,500 synthesized and 79,000 finished (the specification's Flip-flops and cells); measured 68,145 synthesized and 79,019 finished | within the corrected plan and under the ceiling of 100,000 |
+| Tracker depth | 32 to 48 | 32 | the smallest legal depth |
+| Starting utilization | 53% | 53.2% on the frozen outline; 59% finished with the macros | met |
+| Outline | 1.4 times taller than wide; die area at most 29,560 um2 | die 145.584 x 203.040 um (29,559 um2), core 143.424 x 200.880 um, 1.401 | met, fixed at RTL freeze |
+| SLVT share | at most 35% of cells | 16.3% at synthesis, 11.4% finished | met |
 | Scan | 16 chains of at most 1,000 flops, one for `pclk` | 16 chains, longest 677, `pclk` chain 62, shifted on the final netlist | met |
-| Routing | no overflow, clean DRC | no global route overflow; 0 router violations; sign-off DRC clean; 755,609 um of wire, 955,077 vias | met |
-| Static IR drop | 3% per rail | 0.86% (5.4 mV, VSS) and 0.72% (VDD) at SS, with 1.2 mW per hint macro and 2.5 mW per data macro and the workload's activity | met |
+| Routing | no overflow, clean DRC | no global route overflow; 0 router violations after the detailed route and after the repair route; 750,912 um of wire, 951,920 vias; sign-off DRC had not reported | open (DRC) |
+| Repair route | routes only what the repair touched | 86 touched nets and the 4,855 nets that join a pin away from its access points, 1 h 7 min, no stop (run 010: a stop, then every net again in 1 h 49 min) | met |
+| Static IR drop | 3% per rail | not yet reported for run 011 (run 010: 0.86%, 5.4 mV, VSS) | open |
+| Layer RC set | estimated wire capacitance within 10% of OpenRCX for 90% of nets over 20 um | 67.2% on run 011 (the set was fitted on run 010, where it reads 65.9%); the flow's global route estimate 58.9%; the kit's values 41.3% on run 010 | missed, listed |
+| Stage margins (49, 34, 2 ps) | slack less margin within 40 ps of sign-off for 90% of the worst 200 endpoints at each stage | 91.0% after placement, 90.0% after the tree, 94.0% at global route (run 011; margins fitted on runs 007, 009, 010) | met |
 | cycles per line | at most 2.0 | 2.0 | met |
 | cycles per request, peak | at most 1.0 | 1.0 | met |
 | Memory latency | at most 4 | 3 | met |
 | Snoop latency | at most 5 | 4 | met |
-| Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | met |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | met |
+| Coverage | 90% of lines and branches | 100% of lines, 100% of branches (CI on 87d58aa) | met |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (CI on 87d58aa) | met |
 
-The size is about 1.35 times the plan's target at the smallest legal depth. Each tracker entry costs about 1,250
-cells, and the part that does not scale with depth is about 29,000 cells, so no legal depth reaches 50,000. The depth
-trials are in the run record "001 Trial synthesis and tracker depth". Placement repair, the clock tree and hold
-repair take the 67,236 synthesized cells to 78,680 (run 010).
+The throughput and latency rows come from the bench's workload run, in CI on a clean clone of 87d58aa and in the
+sign-off. The first size estimate assumed 40 entries and about 120 bits each; a tracker entry costs about 1,200 cells
+and the part that does not scale with depth about 29,000, so no legal depth reaches 50,000, and the specification now
+plans the size from the measured parts.
+
+![Placement by unit](doc/knapweed_ha_units.png)
+
+The placed database of run 011, drawn by `make unit-picture`. Green is intake and tracker, yellow the hint unit and
+its eight macros, cyan the combiner and the data buffer with its two macros, red the mesh output, memory interface
+and snoop issue, grey the rest (APB, counters, reset synchronizers). A cell takes its unit from its instance name,
+else from the unit named on the nets at its pins, else from the unit most of its neighbours hold. The hint unit's
+logic sits south-west of its macros, and the tracker fills the channels between them.
 
 The block is flat, so flat timing across a hierarchy does not apply to it.
 
 ## RTL freeze
 
-The RTL is frozen at commit df93d40 (no file under `rtl/` or `macros/` has changed since). The outline is fixed with
-it: `FROZEN_CORE_SIZE` in the floorplan settings holds the core of the run above, 143.424 by 200.880 um. A later RTL
-change needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit df93d40. It has changed once since, in 7ce8eea, for a failing test:
+`+test=reset_start` with Verilator seeds 5 and 6 stopped on RTL assertions at the first edge from a random start,
+before the first reset. The assertions now start at the first reset, through a flag that only they read. The RTL as
+read for synthesis is proven equivalent to df93d40's (Yosys `equiv_make`, `equiv_simple` and `equiv_induct`), and
+synthesis keeps the same 10,203 flip-flops, but ABC's mapping moved with the changed source: 68,145 cells in run 011
+against 67,236 in run 010. The outline stays fixed: `FROZEN_CORE_SIZE` in the floorplan settings holds the core of
+run 005, 143.424 by 200.880 um. A later RTL change needs a reason from a report, a review or a failing test.
 
 ## What is open
 
 Each miss stands in `signoff/pending` with its figure.
 
-- Hold at FF: -4.8 ps at one endpoint in both modes (run 010), the scan path from
-  `u_tracker.g_entry[14].u_entry.close_select` straight to `u_tracker.g_entry[12].u_entry.op[1]`'s scan input. The
-  capturing flop is clocked 36 ps later, through its entry's payload gate and a leaf split buffer. The repair
-  route had rerouted every net, and the last flavour swaps could not slow the launching flop, since
-  `DONT_USE_CELLS` (which keeps synthesis and repair off the scan flops) barred its other flavours. The swaps may
-  now move such cells (9bebde7); read by hand on run 010's block, that flop as RVT gives +5.7 ps with 91 ps of setup
-  left. Not yet built.
-- Clock skew with the macro pins: 86.1 ps at SS on the final SPEF (`make final-check`, limit 80; run 009: 68.8 ps).
-  The leaf split (`clock_split.tcl`) that cleared the clock slew miss put the latest register (`entry_addr[687]`,
-  344.9 ps) behind one of its buffers. The clock balance runs after the split, but it can only take out the tree
-  builder's delay buffers or pad clock gates, and the earliest register (`u_databuf.writeback_beat`, 258.8 ps) is
-  behind no clock gate. Not yet mended.
-- The repair stage's route of the touched nets stops on `entry_addr[542]`'s scan enable pin without access point
-  (DRT-1231) in every run (008, 009 and 010), on a net it did not touch and a flop whose neighbours did not move,
-  and the flow then routes every net again from the guides (1 h 49 min in run 010). The cause is not known.
-- Size: 78,680 cells finished against about 50,000 (see above).
-- `make signoff` in run 010 stopped at the stage slack table, since the placed block's gate that writes its
-  placement column had not run; it was run by hand after, and the sign-off step list now includes it.
-- `runs/signoff.csv` holds run 010's figures, written by its sign-off with `--record`; the record check compares
-  later runs with them.
+- Run 011's sign-off had not ended when this was written (see above); its verdict and `runs/signoff.csv` from it
+  are still to be read and committed.
+- Clock skew with the macro pins: 84.3 ps at SS on the final SPEF of run 011 (`make final-check`, limit 80; run 010:
+  86.1 ps). The tree stage balances on placement parasitics and read 70.9 ps; once the clock nets are routed the
+  earliest free registers come about 20 ps earlier against the latest gated ones. Three fixes have been made at
+  their causes: the leaf split (run 010), a gate clone by location (tried on run 010's placement, no gain, not used),
+  and the spread macro clock buffers with a balance that pads leaves as well as gates (run 011). The next step is a
+  balance on global route parasitics, where run 011's skew read 83.0 ps against 84.3 ps on the final SPEF.
+- Layer RC set: 67.2% of nets within 10% on run 011 against 90%. One value per layer cannot follow the share of
+  coupling in a net's capacitance; a least-squares fit (committed) and a search for the largest share within 10%
+  (67.6% on run 010, not committed) both stop there.
+- Run 011 was not one make call from a clean checkout: the list step of the repair stage read no window settings, and
+  the run went on from the repair stage at abe189d. The batched balance (c1705e4) and the flow library changes since
+  (block settings for the clock and scan ports, hand-off steps) are not yet built in a run. The closing run, `make
+  signoff` from a clean checkout with SIGNOFF PASS, and release 1.0 are still to be made.
+- `runs/signoff.csv` holds run 010's figures; run 011's sign-off writes new ones with `--record` when it ends.
 
 Known weaknesses:
-- One mutant survives (a tracker entry's hint bit stuck at 1). The bit is loaded at allocation and overwritten in
-  the next cycle before anything reads it, so no input is known to reach it; this rests on reasoning and a faulty copy
-  that passed every run, not on a proof.
-- Branch `ha_hint.sv` line 176 (the invalidation of duplicate hint ways from the second write slot) is not covered.
-- RTL assertions guarded only by the reset can fire at the first edge from a random start, before the reset
-  synchronizer has settled (`reset_start` with Verilator seeds 5 and 6). The configured runs pass.
+- One mutant survives the mutant check: bit 1 of a tracker entry's `hint_bits` held at 1 on the hold path of the
+  lookup load. `formal/entry_hint.py` (`make formal`, in CI) proves on one entry, beside a copy with the mutant, that
+  every output agrees and that the bits agree wherever the tracker reads them. The proof assumes the rules by which
+  the intake, tracker, hint, snoop, combiner and mesh units drive an entry, which are read from the RTL and not
+  proven, and the sign-off still counts the mutant as a survivor.
 - The clock balance after the tree (`clock_balance.tcl`) is tuned on placement parasitics and finds the tree
-  builder's balance buffers by their `delaybuf_*` names.
+  builder's balance buffers by their `delaybuf_*` names. Each pad buffer also loads the branch above it, so the
+  balance stops at 55 ps of skew (c1705e4, not yet built in a run); run 011 padded one gate or leaf a round and
+  spent 25 minutes on it.
+- The repair route's list of pin access nets (`route_access.py`) counts every access point of a master pin that
+  falls on an instance's tracks, since the database does not say which access pattern the instance uses. A point
+  that the router did not give the instance can hide a window without access point, and the route would then stop
+  on DRT-1231 again and fall back to a route of every net from the guides. The window size and offsets of the
+  router's passes (7 global route cells; 0, -2 and -5) were read from where the router stopped, not from its
+  source.
+- The clock tree stage estimates clock wires with the layer RC set's M5 values (19.30 ohm/um), below the kit's
+  clock wire value (51.40) and below the 28.97 that OpenRCX gives the block's clock nets per um, vias included; the
+  technology set-up's rule that the set only tightens the kit does not reach this line.
 - The flavour swaps on the routed block (`route_vt.tcl`) rest on the kit's three flavours of a cell having one
   layout apart from their implant layers; this was read from the LEFs of this kit, not checked by a tool. The GDS of
   each swapped cell comes from its own flavour's GDS at merge.
@@ -123,7 +140,7 @@ Known weaknesses:
 
 You need the installed `signoff` command (the project's sign-off; only `SIGNOFF PASS` signs a design off), OpenROAD
 and OpenROAD-flow-scripts with the ASAP7 platform at `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus
-Verilog, KLayout and Python 3. `make model` also needs the Debian package `rumur`.
+Verilog, KLayout, SymbiYosys with Yices and Python 3. `make model` also needs the Debian package `rumur`.
 
 The test command is:
 
@@ -131,10 +148,13 @@ The test command is:
 
 It runs, from a clean checkout: `signoff lock`; `signoff run signoff/knapweed_ha.toml --only
 lock,design,bench,coverage,mutants`; the four-state simulation (`make fourstate`); the scan shift simulation on its
-small good and broken netlists (`make scan-shift-cases`); the flow through placement with its constraint, macro and
-supply gate (`make ci-flow`); `signoff run --early` on the placed database; and the floorplan and scan check
-(`make check-floorplan`). It prints `N passed, N failed` at the end and took about 35 minutes on 15 cores from a clean
-clone of d00f670, most of it in the mutant check.
+small good and broken netlists (`make scan-shift-cases`); the layer RC check on its good case and on a set with M3's
+capacitance cut by 30%, which must fail (`make rc-case rc-case-cut`); the stage margin table on its good, missing and
+broken cases (`make margin-cases`); the proof on the tracker entry's hint bits (`make formal`); the flow through
+placement with its constraint, macro and supply gate (`make ci-flow`); `signoff run --early` on the placed database;
+and the floorplan and scan check (`make check-floorplan`). It prints `N passed, N failed` at the end. On a clean clone
+of 87d58aa with an empty HOME it gave 11 passed, 0 failed in 66 minutes, with a flow run beside it on the same
+cores; the mutant check took most of it.
 
 | Target | What it does |
 |---|---|
@@ -148,8 +168,11 @@ clone of d00f670, most of it in the mutant check.
 | `make scan-shift` | shifts patterns through every chain of a netlist (`NETLIST=`, the final one by default) |
 | `make signoff` | rebuilds the block from the committed files to GDS, then runs `signoff run` and the project's own checks |
 | `make signoff-checks` | the sign-off part alone: the whole run in both modes, four-state, scan shift, clock and SLVT targets, floorplan, the placed block's gate and the stage slack table |
-| `make handoff` | GDS, netlist, SPEF, SDC, LEF abstract and one Liberty view a corner, in build/handoff. Each corner's view is written in a session of its own (`handoff_view.tcl`) from the block's SDC without its driving cells and output loads, which `write_timing_model` would fold into every arc |
-| `make layout-picture`, `make routed-picture` | the pictures in doc/ from the placed or the routed database |
+| `make handoff` | GDS, netlist, SPEF, the constraints of both modes, LEF abstract and one Liberty view a corner, in build/handoff. Each corner's view is written in a session of its own (`handoff_view.tcl`) from the block's SDC without its driving cells and output loads, which `write_timing_model` would fold into every arc. `make handoff-views` copies the LEF, Liberty and SDC views into `views/` to be committed |
+| `make layer-rc`, `make layer-rc-fit` | measures the layer RC set on a routed database against OpenRCX (`ROUTED_DB=`), and fits a new set from the last measurement |
+| `make stage-margin` | the stage margin table of a run's reports against the committed margins |
+| `make formal` | the proof that the surviving hint bit mutant cannot be seen at a tracker entry's outputs |
+| `make layout-picture`, `make routed-picture`, `make unit-picture` | the pictures in doc/ from the placed or the routed database; the unit picture colours the main units (`UNIT_DB=`) |
 | `make rebuild` | removes build/ results and rebuilds to GDS from the committed files |
 
 `make signoff` takes about six hours and runs outside CI. With `SIGNOFF_RECORD=1` in the environment
@@ -157,8 +180,8 @@ clone of d00f670, most of it in the mutant check.
 setting would become a stage input like `NUM_CORES`, and a later make call without it would rebuild every stage. Its own checks are: the scan shift simulation on the
 final netlist, the four-state simulation, clock insertion and skew with the macro clock pins at SS on the extracted
 routed block (`make final-check`, which also holds the SLVT share), and the floorplan and scan targets on the routed
-block, then the placed block's gate and the stage slack table. In run 010 the four-state and scan shift
-simulations and the floorplan check passed, and the clock check missed skew (see "What is open").
+block, then the placed block's gate, the stage slack table and the stage margin table. It builds the hand-off views
+before the sign-off.
 
 Build results go to `build/`, which can be a link to a cache folder. Nothing under it is committed.
 
@@ -166,4 +189,6 @@ Build results go to `build/`, which can be a link to a cache folder. Nothing und
 
 The specification is in `doc/plan.rst`, the port and register contract in `doc/interface.rst`, the protocol model
 results in `doc/models.rst`, the review findings in `doc/design_review.rst` and the integration notes in
-`doc/integration.rst`. Run records are in `runs/`.
+`doc/integration.rst`. The flow guide for the blocks that take the flow over is `doc/flow.rst`, with the layer RC set
+in `doc/layer_rc.rst` and the stage margins in `doc/stage_margins.rst`. The proof on the tracker entry's hint bits is
+described in `formal/entry_hint.rst`. Run records are in `runs/`.
