@@ -248,6 +248,8 @@ ended. The groups that had reported by then all passed::
     PASS  corners      11 of 11 items passed
     PASS  lvs          7 of 7 items passed
     PASS  power        4 of 4 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  ir           2 of 2 items passed
 
 Read from the timing reports of the same run (``build/signoff/knapweed_ha/timing``):
 
@@ -273,7 +275,7 @@ Read from the timing reports of the same run (``build/signoff/knapweed_ha/timing
      - 79,019; 10,805 um2; 59%
      - 78,680; 10,604.3 um2; 58.6%
 
-DRC, routing, clocks, IR drop, the benches, the gate-level simulation, coverage, mutants and the RTL check had not
+DRC, routing, clocks, the gate-level simulation, coverage, mutants and the RTL check had not
 reported, and nothing is claimed for them here. The hand-off's ``rebuilt`` check was not in this run's
 configuration (the entries came after 200c957); ``signoff run --only rebuilt`` on this build passed separately.
 

@@ -14,7 +14,7 @@ side in two rows of two facing pairs, the data macros in the south.
 
 The block is not signed off. Run 011 built the block from a clean clone of 31f6019 to the detailed route and, after
 a fix to one step of the repair stage (abe189d, made on 31f6019), from the repair stage to GDS in the same build
-folder; then the whole sign-off ran in both modes (200c957, which only drops pending rows). The sign-off (`signoff run` with `--record`, started at 19:38) had not ended when this was written: the 12 check groups that had reported by then all passed, slack (36 of 36 items, setup and hold at SS, TT and FF in both modes), electrical, structure, equivalence, LVS, crossings, corners, parasitics, placement, size, grid and power; the others, DRC, routing, clocks, IR drop, the benches, gate-level simulation, coverage, mutants and the RTL check, were still running, and no verdict is claimed here. Of the
+folder; then the whole sign-off ran in both modes (200c957, which only drops pending rows). The sign-off (`signoff run` with `--record`, started at 19:38) had not ended when this was written: the 12 check groups that had reported by then all passed, slack (36 of 36 items, setup and hold at SS, TT and FF in both modes), electrical, structure, equivalence, LVS, crossings, corners, parasitics, placement, size, grid, power, the benches (16 of 16) and IR drop; the others, DRC, routing, clocks, gate-level simulation, coverage, mutants and the RTL check, were still running, and no verdict is claimed here. Of the
 project's own checks, clock skew with the macro pins misses (84.3 ps against 80); insertion, scan shift, four-state,
 floorplan and the stage margins pass. The layer RC set misses its correlation target. Each miss is in
 `signoff/pending` with its figure, and below.
@@ -41,7 +41,7 @@ or run. "Flow" figures are the flow's own reports; "sign-off" figures are `signo
 | Scan | 16 chains of at most 1,000 flops, one for `pclk` | 16 chains, longest 677, `pclk` chain 62, shifted on the final netlist | met |
 | Routing | no overflow, clean DRC | no global route overflow; 0 router violations after the detailed route and after the repair route; 750,912 um of wire, 951,920 vias; sign-off DRC had not reported | open (DRC) |
 | Repair route | routes only what the repair touched | 86 touched nets and the 4,855 nets that join a pin away from its access points, 1 h 7 min, no stop (run 010: a stop, then every net again in 1 h 49 min) | met |
-| Static IR drop | 3% per rail | not yet reported for run 011 (run 010: 0.86%, 5.4 mV, VSS) | open |
+| Static IR drop | 3% per rail | passes in run 011's sign-off (2 of 2 items; the drop figure was not read before this was written; run 010: 0.86%, 5.4 mV, VSS) | met |
 | Layer RC set | estimated wire capacitance within 10% of OpenRCX for 90% of nets over 20 um | 67.2% on run 011 (the set was fitted on run 010, where it reads 65.9%); the flow's global route estimate 58.9%; the kit's values 41.3% on run 010 | missed, listed |
 | Stage margins (49, 34, 2 ps) | slack less margin within 40 ps of sign-off for 90% of the worst 200 endpoints at each stage | 91.0% after placement, 90.0% after the tree, 94.0% at global route (run 011; margins fitted on runs 007, 009, 010) | met |
 | cycles per line | at most 2.0 | 2.0 | met |
