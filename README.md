@@ -14,7 +14,7 @@ side in two rows of two facing pairs, the data macros in the south.
 
 The block is not signed off. Run 011 built the block from a clean clone of 31f6019 to the detailed route and, after
 a fix to one step of the repair stage (abe189d, made on 31f6019), from the repair stage to GDS in the same build
-folder; then the whole sign-off ran in both modes (200c957, which only drops pending rows). The sign-off (`signoff run` with `--record`, started at 19:38) had not ended when this was written: the 12 check groups that had reported by then all passed, slack (36 of 36 items, setup and hold at SS, TT and FF in both modes), electrical, structure, equivalence, LVS, crossings, corners, parasitics, placement, size, grid, power, the benches (16 of 16) and IR drop; the others, DRC, routing, clocks, gate-level simulation, coverage, mutants and the RTL check, were still running, and no verdict is claimed here. Of the
+folder; then the whole sign-off ran in both modes (200c957, which only drops pending rows). The sign-off (`signoff run` with `--record`, started at 19:38) had not ended when this was written: the 15 check groups that had reported by then all passed, slack (36 of 36 items, setup and hold at SS, TT and FF in both modes), electrical, structure, equivalence, LVS, crossings, corners, parasitics, placement, size, grid, power, the benches (16 of 16) and IR drop; the others, DRC, routing, clocks, gate-level simulation, coverage, mutants and the RTL check, were still running, and no verdict is claimed here. Of the
 project's own checks, clock skew with the macro pins misses (84.3 ps against 80); insertion, scan shift, four-state,
 floorplan and the stage margins pass. The layer RC set misses its correlation target. Each miss is in
 `signoff/pending` with its figure, and below.
