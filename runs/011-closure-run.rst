@@ -250,6 +250,10 @@ ended. The groups that had reported by then all passed::
     PASS  power        4 of 4 items passed
     PASS  bench        16 of 16 items passed
     PASS  ir           2 of 2 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  sdc          21 of 21 items passed
 
 Read from the timing reports of the same run (``build/signoff/knapweed_ha/timing``):
 
@@ -275,7 +279,7 @@ Read from the timing reports of the same run (``build/signoff/knapweed_ha/timing
      - 79,019; 10,805 um2; 59%
      - 78,680; 10,604.3 um2; 58.6%
 
-DRC, routing, clocks, the gate-level simulation, coverage, mutants and the RTL check had not
+DRC, routing, macros, the gate-level simulation, coverage, mutants and the RTL check had not
 reported, and nothing is claimed for them here. The hand-off's ``rebuilt`` check was not in this run's
 configuration (the entries came after 200c957); ``signoff run --only rebuilt`` on this build passed separately.
 

@@ -14,7 +14,7 @@ side in two rows of two facing pairs, the data macros in the south.
 
 The block is not signed off. Run 011 built the block from a clean clone of 31f6019 to the detailed route and, after
 a fix to one step of the repair stage (abe189d, made on 31f6019), from the repair stage to GDS in the same build
-folder; then the whole sign-off ran in both modes (200c957, which only drops pending rows). The sign-off (`signoff run` with `--record`, started at 19:38) had not ended when this was written: the 15 check groups that had reported by then all passed, slack (36 of 36 items, setup and hold at SS, TT and FF in both modes), electrical, structure, equivalence, LVS, crossings, corners, parasitics, placement, size, grid, power, the benches (16 of 16) and IR drop; the others, DRC, routing, clocks, gate-level simulation, coverage, mutants and the RTL check, were still running, and no verdict is claimed here. Of the
+folder; then the whole sign-off ran in both modes (200c957, which only drops pending rows). The sign-off (`signoff run` with `--record`, started at 19:38) had not ended when this was written: the 19 check groups that had reported by then all passed, slack (36 of 36 items, setup and hold at SS, TT and FF in both modes), electrical, structure, equivalence, LVS, crossings, corners, parasitics, placement, size, grid, power, the benches (16 of 16), IR drop, clocks (16 of 16), constraints, exceptions and SDC; the others, DRC, routing, macros, gate-level simulation, coverage, mutants and the RTL check, were still running, and no verdict is claimed here. Of the
 project's own checks, clock skew with the macro pins misses (84.3 ps against 80); insertion, scan shift, four-state,
 floorplan and the stage margins pass. The layer RC set misses its correlation target. Each miss is in
 `signoff/pending` with its figure, and below.
@@ -31,7 +31,7 @@ or run. "Flow" figures are the flow's own reports; "sign-off" figures are `signo
 | Hold | 8 ps uncertainty | Sign-off reports: worst +30.0 ps at SS, +17.5 ps at TT, +9.9 ps at FF, the same in shift mode. Flow: +30.0 ps at SS and +9.1 ps at FF finished | met (run 010: -4.8 ps at FF) |
 | Clock insertion delay, with macro clock pins | 350 ps | 337.9 ps on the final SPEF at SS (`make final-check`); 346.4 ps after the tree, 362.8 ps at global route | met |
 | Clock skew, with macro clock pins | 80 ps | 84.3 ps on the final SPEF at SS; 70.9 ps after the tree, 83.0 ps at global route | missed, listed |
-| Slew | 0.32 ns data, 60 ps clock | Sign-off: worst data pin 303.2 ps at FF (`_103791_/C`); the electrical group passes 13 of 13. Flow: 18 data pins over 288 ps at SS after the repair | met for data; clock slew is in the clocks group, not yet reported |
+| Slew | 0.32 ns data, 60 ps clock | Sign-off: worst data pin 303.2 ps at FF (`_103791_/C`); the electrical group passes 13 of 13. Flow: 18 data pins over 288 ps at SS after the repair | met (the clocks group passes 16 of 16) |
 | Function of the finished netlist | equal to the synthesized netlist and the RTL | Sign-off equivalence (6 of 6) and structure (7 of 7) pass; the RTL check and the gate-level bench had not reported. Scan shift through all 16 chains of the final netlist passes | partly read |
 | Size | about 50,000 cells as placed (first estimate, at depth 40) | corrected plan at depth 32: about 67,500 synthesized and 79,000 finished (the specification's Flip-flops and cells); measured 68,145 synthesized and 79,019 finished | within the corrected plan and under the ceiling of 100,000 |
 | Tracker depth | 32 to 48 | 32 | the smallest legal depth |
