@@ -14,8 +14,8 @@
 
 help:
 	@echo "targets: ci sim fourstate formal model synth floorplan place cts grt route final ci-flow check-floorplan signoff-early"
-	@echo "         signoff signoff-checks final-check final-floorplan scan-shift handoff layout-picture routed-picture rebuild"
-	@echo "         rc-case rc-case-cut layer-rc layer-rc-fit stage-margin margin-cases"
+	@echo "         signoff signoff-checks final-check final-floorplan scan-shift handoff layout-picture routed-picture clock-picture"
+	@echo "         rebuild rc-case rc-case-cut layer-rc layer-rc-fit stage-margin margin-cases"
 .PHONY: help
 
 ci:

@@ -96,6 +96,9 @@ The placed, extracted and finished blocks are checked by targets of their own:
        session of its own
    * - ``layout-picture``, ``routed-picture``, ``unit-picture``
      - Pictures of the placed or routed block, and of the placed block with its units in colour
+   * - ``clock-picture``
+     - Picture of the clock gates after the tree, with each gate's registers coloured by how far they spread
+       (``clock_gates_image.tcl``). Give ``CLOCK_PICTURE_DB`` to draw another database
 
 ``NUM_CORES`` sets the threads of every stage and ``ROUTE_CORES`` those of the detailed route and the repair
 sessions. Both are fixed in ``mk/flow.mk`` so that runs repeat. ``make rebuild`` removes the technology set-up and
