@@ -279,8 +279,24 @@ Read from the timing reports of the same run (``build/signoff/knapweed_ha/timing
      - 79,019; 10,805 um2; 59%
      - 78,680; 10,604.3 um2; 58.6%
 
-DRC, routing, macros, the gate-level simulation, coverage, mutants and the RTL check had not
-reported, and nothing is claimed for them here. The hand-off's ``rebuilt`` check was not in this run's
+DRC, routing, macros, the gate-level simulation, coverage, mutants and the RTL check had not reported when the
+session ended, which stopped the run. In the next session they were run on the same build folder by
+``signoff run signoff/knapweed_ha.toml -j 6 -D database=6_final.odb --only
+drc,routing,macros,gatesim,coverage,mutants,rtl`` (a partial run, so no verdict), beside run 012's flow. All seven
+passed::
+
+    PASS  macros       11 of 11 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  rtl          6 of 6 items passed
+    SIGNOFF PARTIAL knapweed_ha (not signed off): 7 passed; not run: lock, design, bench, ...
+
+The DRC deck ran on 63 of the die's 315 windows, as every sign-off does, and the mutant that survives is still a
+tracker entry's hint bit stuck at 1. Between the two runs every group of the sign-off passed on run 011's GDS, but
+run 011 has no whole sign-off and no verdict. The hand-off's ``rebuilt`` check was not in this run's
 configuration (the entries came after 200c957); ``signoff run --only rebuilt`` on this build passed separately.
 
 What failed or went unchecked
@@ -290,7 +306,7 @@ What failed or went unchecked
 - The layer RC set's correlation, 67.2% against 90%, listed.
 - The run was not one ``make signoff`` from a clean checkout: the repair stage's list step had no window settings,
   and the run went on from the repair stage at abe189d in the same build folder.
-- The sign-off's verdict and its ``runs/signoff.csv`` were not read before this record was written.
+- The whole sign-off was stopped before its end, so the run has no verdict and no ``runs/signoff.csv`` of its own.
 - Why neighbouring scan flops saw 36 ps of clock skew in run 010 was not read on this run.
 
 Changes after this run
