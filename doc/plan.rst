@@ -444,7 +444,7 @@ coarsely.
 .. image:: knapweed_ha_clock_gates.png
    :width: 480
 
-The picture shows every gate on ``core_clk`` with the registers that it clocks, in run 011 after the clock tree, and
+The picture shows every gate on ``core_clk`` with the registers that it clocks, in run 012 after the clock tree, and
 ``make clock-picture`` writes it. A gate's registers are green when the box around them measures at most 40 um in
 width plus height, yellow up to 120 um and red beyond. A cyan cross marks each gate, and registers without a gate
 stay grey. Of the 71 gates, 41 are red. Each tracker entry's payload is spread over most of the tracker, while the 32
