@@ -6369,12 +6369,12 @@ set_case_analysis 1 [get_ports {test_mode}]
 set_timing_derate -early 0.9500
 set_timing_derate -late 1.0500
 set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram7_256x34/fakeram7_256x34}]
-set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram7_256x34/fakeram7_256x34}]
-set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram7_64x256/fakeram7_64x256}]
-set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram7_64x256/fakeram7_64x256}]
 set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram7_256x34/fakeram7_256x34}]
-set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram7_256x34/fakeram7_256x34}]
 set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram7_64x256/fakeram7_64x256}]
+set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram7_64x256/fakeram7_64x256}]
+set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram7_256x34/fakeram7_256x34}]
+set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram7_256x34/fakeram7_256x34}]
+set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram7_64x256/fakeram7_64x256}]
 set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram7_64x256/fakeram7_64x256}]
 ###############################################################################
 # Design Rules
