@@ -9,7 +9,7 @@ VIEWS = $(CURDIR)/views
 
 # Write GDS, netlist, SPEF and SDC of the routed block, its LEF abstract and one Liberty view a corner.
 # Each corner's timing view is written in a session of its own (handoff_view.tcl), from the block's SDC without
-# driving cells and output loads.
+# driving cells and output loads. The timing groups of each pin are then put in a fixed order (liberty_order.py).
 handoff: $(RESULTS)/6_final.gds
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
@@ -21,6 +21,7 @@ handoff: $(RESULTS)/6_final.gds
 	    RUN_LOG_NAME_STEM=handoff_$$corner > /dev/null; \
 	  grep -q "^handoff view: $$corner done" $(LOGS)/handoff_$$corner.log || \
 	    { echo "handoff: the $$corner view did not finish, see $(LOGS)/handoff_$$corner.log"; exit 1; }; \
+	  $(PYTHON_EXE) flow/lib/liberty_order.py $(RESULTS)/$(BLOCK)_$$corner.lib || exit 1; \
 	done
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/$(BLOCK).gds
 	cp $(RESULTS)/6_final.v $(HANDOFF)/$(BLOCK).v
