@@ -93,7 +93,9 @@ The placed, extracted and finished blocks are checked by targets of their own:
      - Floorplan and scan targets on the placed or finished block
    * - ``handoff``
      - GDS, netlist, SPEF, SDC of each mode, LEF abstract and a Liberty view of each corner, each corner in a
-       session of its own
+       session of its own. The macros' derate lines of each SDC (``handoff_sdc.tcl``) and the timing groups of each
+       Liberty pin (``liberty_order.py``) are sorted after writing, because the writers order them by session and
+       the sign-off compares the committed views with each new build
    * - ``layout-picture``, ``routed-picture``, ``unit-picture``
      - Pictures of the placed or routed block, and of the placed block with its units in colour
    * - ``clock-picture``

@@ -6,9 +6,8 @@ north, the three socket links to the east and the memory controller to the south
 on the west edge. The port list, encodings and ordering rules are given in the Knapweed-HA interface. These notes
 tell you what the chip must provide at that boundary and which views you receive.
 
-Limits are the specification's. A figure marked (run 010) was measured in the run recorded as "010 Clean rebuild
-and whole sign-off", by the flow, its sign-off or its hand-off views, and must be refreshed from the release run.
-The block is not signed off yet.
+Limits are the specification's. A figure marked (run 012) was measured in the run recorded as "012 Closing run from
+a clean checkout", by the flow, its sign-off or its hand-off views, which are the views committed in ``views/``.
 
 Port rules
 ----------
@@ -52,7 +51,7 @@ at least two tracks apart, and at least 1.08 um from each die corner. Spans are 
 along x on the north and south edges and along y on the east and west edges. The exact position of every pin is in
 the LEF view.
 
-.. list-table:: Pin spans (run 010)
+.. list-table:: Pin spans (run 012)
    :header-rows: 1
    :widths: 12 12 30 20 10
 
@@ -112,7 +111,7 @@ the LEF view.
      - 102.520 to 201.960
      - 35
 
-The spans follow from the pin placement script and the frozen outline, and the LEF of run 010 has 1,094 signal
+The spans follow from the pin placement script and the frozen outline, and the LEF of run 012 has 1,094 signal
 pins on M4 and 1,000 on M5.
 
 Clocks
@@ -146,30 +145,30 @@ SDC assumes.
 
    * - Figure
      - Limit
-     - Run 010
+     - Run 012
    * - Insertion delay, latest register, SS
      - 350 ps
-     - 344.9 ps
+     - 346.2 ps
    * - Earliest register, SS
      -
-     - 258.8 ps
+     - 273.8 ps
    * - Skew over registers and macro clock pins, SS
      - 80 ps
-     - 86.1 ps, missed
+     - 72.4 ps
    * - Macro clock pins, SS
      -
-     - 293.5 to 328.9 ps
+     - 276.0 to 335.1 ps
    * - Mean arrival at the registers, from which the port budgets count
      -
-     - 271.0 ps at SS, 216.1 ps at TT, 188.7 ps at FF
+     - 271.0 ps at SS, 216.1 ps at TT, 188.7 ps at FF (run 010)
    * - Skew of the port registers about that mean, SS
      - 62.5 ps
-     - 34.0 ps
+     - 34.0 ps (run 010)
 
 The first four rows are the flow's final check on the extracted block, and the last two the sign-off's clock
 check. The ``pclk`` tree's mean arrival is 119.6 ps at SS (run 010, sign-off). The Liberty views carry the
-``core_clk`` tree as its minimum and maximum clock tree paths: 219.0 to 338.4 ps in the slow view and 158.2 to
-241.3 ps in the fast view (run 010). They are written without the BUFx8 on the clock pin, and so read lower than
+``core_clk`` tree as its minimum and maximum clock tree paths: 231.0 to 340.2 ps in the slow view and 166.3 to
+246.2 ps in the fast view (run 012). They are written without the BUFx8 on the clock pin, and so read lower than
 the figures above.
 
 Port budgets
@@ -266,7 +265,7 @@ Power
 The supply pins are the block's top two strap layers, VDD and VSS alternating. Connect the chip grid to them along
 their whole length.
 
-.. list-table:: Supply straps (first strap from run 010's LEF)
+.. list-table:: Supply straps (first strap from run 012's LEF)
    :header-rows: 1
    :widths: 12 18 14 14 14 28
 
@@ -290,7 +289,7 @@ their whole length.
      - VSS at y 0.624 um
 
 Below them the grid has M7 straps that join M6 to M8, M6 and M5 straps, and M1 and M2 rails. The macros take their
-supply on M4 from the M5 straps that cross them. Signals route on M1 to M7 only. The LEF of run 010 has 50 VDD and
+supply on M4 from the M5 straps that cross them. Signals route on M1 to M7 only. The LEF of run 012 has 50 VDD and
 52 VSS pin shapes, 13 and 14 of them on M9, and the sign-off fed the block at those M9 shapes.
 
 The block's share of the chip's IR-drop budget is 3% of the supply on each rail at SS (18.9 mV at 0.63 V), counted
@@ -319,8 +318,8 @@ stated power, so they are estimates.
 Test
 ----
 
-The block has 16 scan chains on ``scan_in`` and ``scan_out``, at most 1,000 flops each (longest 677, run 010). Chain
-15 holds the ``pclk`` domain alone (62 flops, run 010), and no chain changes clock, so the chains need no lockup
+The block has 16 scan chains on ``scan_in`` and ``scan_out``, at most 1,000 flops each (longest 677, run 012). Chain
+15 holds the ``pclk`` domain alone (62 flops, run 012), and no chain changes clock, so the chains need no lockup
 latch. The clock gates pass the clock through their test enable, which is ``scan_en``.
 
 .. list-table::
@@ -350,8 +349,10 @@ Views
 -----
 
 ``make handoff`` writes the views from the finished database into ``build/handoff/knapweed_ha/``, and ``make
-handoff-views`` copies the LEF, Liberty and SDC views into ``views/`` to be committed. The views of run 010 were
-written by that target, except the SDC views of the two modes, which were added after it.
+handoff-views`` copies the LEF, Liberty and SDC views into ``views/`` to be committed. The committed views are
+run 012's, written by that target. The flow sorts two parts of them after writing, because their writers order them
+differently in each session: the macros' derate lines in the SDC views and the timing groups of each pin in the
+Liberty views.
 
 .. list-table::
    :header-rows: 1
@@ -365,7 +366,7 @@ written by that target, except the SDC views of the two modes, which were added 
      - Merged with the kit's cells. The fakeram macros stand as empty cells, because the kit has no layout for them
    * - LEF
      - ``knapweed_ha.lef``
-     - Abstract with signal pins on M4 and M5 and supply pins on M8 and M9. In run 010's view every layer from M1
+     - Abstract with signal pins on M4 and M5 and supply pins on M8 and M9. In run 012's view every layer from M1
        to M9 is obstructed over the whole block, so chip wires go around it
    * - Liberty
      - ``knapweed_ha_slow.lib``, ``knapweed_ha_fast.lib``

@@ -222,6 +222,43 @@ endpoint tables and its final check (``runs/011-stage-margins.csv``):
 
 Every stage meets the target on this run, the tree stage with no room.
 
+Run 012
+~~~~~~~
+
+Run 012 is the closing run, ``make signoff`` from a clean checkout with the batched clock balance. From its full
+endpoint tables and its final check (``runs/012-stage-margins.csv``):
+
+.. list-table:: Run 012
+   :header-rows: 1
+
+   * - Stage
+     - Margin
+     - Median excess
+     - Within 40 ps
+     - Worst miss
+   * - After placement
+     - 49 ps
+     - 73.0 ps
+     - 155 of 200 (77.5%)
+     - +157.5 ps (``u_hint.g_slot[0].u_slot_gate.u_icg/ENA``)
+   * - After the tree
+     - 34 ps
+     - 32.7 ps
+     - 196 of 200 (98.0%)
+     - +42.7 ps
+   * - Global route
+     - 2 ps
+     - 7.7 ps
+     - 186 of 200 (93.0%)
+     - +53.1 ps
+
+The tree and global route meet the target, and placement misses it. The worst 200 endpoints at sign-off lie from
+10.6 to 40.9 ps, and their excess at placement spreads from 20.2 to 127.7 ps, with one at 206.5 ps. That spread is
+wider than the 80 ps window, so no single margin serves: on this run the best one (68 ps) would give 89.0%. The
+placement stage times ideal clocks, and the batched balance now pads the early branches of the tree by 20 to 54 ps,
+so the capture clock of each endpoint moves by a different amount after placement. That is the likely cause, but it
+was not read endpoint by endpoint. The miss is listed.
+
 Margins in repair
 -----------------
 

@@ -112,12 +112,13 @@ the standard-cell area in um2. A dash means that the stage was not reached.
      - 10,604
    * - 011 closure run with the layer RC set, stage margins and clock balance
      - 7ce8eea RTL; 31f6019 to the detailed route, abe189d from the repair stage, same build folder
-     - GDS and whole sign-off (sign-off not ended at the time of the record; every group reported by then passed)
+     - GDS and whole sign-off, stopped before its end; every group passed between it and a partial run of the rest,
+       no verdict
      - +47.2 placed; +26.4 after the tree; +7.4 at global route; -58.1 extracted; +12.2 finished; +15.9 at sign-off
      - 0
      - +9.1 at FF finished; +9.9 at FF at sign-off
      - 0
-     - not reported
+     - 0 (partial run)
      - 10,805
 
 Each run has a record of its own in this folder, titled with the run's number and name.
