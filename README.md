@@ -9,60 +9,58 @@ mesh-stop blocks are meant to take over: a small Tcl library driven by make, on 
 
 ![Routed design](doc/knapweed_ha_routed.png)
 
-The picture is the finished database of run 011, written by `make routed-picture`. Hint macros stand on the west
+The picture is the finished database of run 012, written by `make routed-picture`. Hint macros stand on the west
 side in two rows of two facing pairs, the data macros in the south.
 
-The block is not signed off. Run 011 built the block from a clean clone of 31f6019 to the detailed route and, after
-a fix to one step of the repair stage (abe189d, made on 31f6019), from the repair stage to GDS in the same build
-folder; then the whole sign-off ran in both modes (200c957, which only drops pending rows). The sign-off (`signoff run` with `--record`, started at 19:38) had not ended when this was written: the 19 check groups that had reported by then all passed, slack (36 of 36 items, setup and hold at SS, TT and FF in both modes), electrical, structure, equivalence, LVS, crossings, corners, parasitics, placement, size, grid, power, the benches (16 of 16), IR drop, clocks (16 of 16), constraints, exceptions and SDC; the others, DRC, routing, macros, gate-level simulation, coverage, mutants and the RTL check, were still running, and no verdict is claimed here. Of the
-project's own checks, clock skew with the macro pins misses (84.3 ps against 80); insertion, scan shift, four-state,
-floorplan and the stage margins pass. The layer RC set misses its correlation target. Each miss is in
-`signoff/pending` with its figure, and below.
+The block is not signed off yet. Run 012 built it from a clean clone of e914e81 to GDS in one make call, and the clock targets now pass on the final SPEF (insertion 346.2 ps, skew 72.4 ps). Its first sign-off start failed the `rebuilt` check on run 011's committed views and was stopped; 3761d13 commits run 012's views and makes their writers' order fixed, and the whole sign-off then ran again in the same build folder (`signoff run` with `--record`, started at 02:35). When this was written the groups that had reported all passed: lock, rebuilt, placement, design, size, grid, structure, LVS, equivalence, crossings, electrical, parasitics, slack (36 of 36) and corners, and macros; the others were still running, and no verdict is claimed here. Of the project's own checks, the clock, scan shift, four-state, floorplan and placed-block checks pass, and the layer RC set and the stage margin after placement miss their targets. Each miss is in `signoff/pending` with its figure, and below.
 
 ## Targets and results
 
-Figures are from the run record "011 Closure run with the layer RC set, stage margins and clock balance" in
-`runs/`, at SS (0.63 V, 100 C) with 5% OCV, 35 ps setup and 8 ps hold uncertainty unless a row names another corner
-or run. "Flow" figures are the flow's own reports; "sign-off" figures are `signoff run` on run 011's GDS.
+Figures are from the run record "012 Closing run from a clean checkout" in `runs/`: `make signoff` from a clean
+clone of e914e81 to GDS, and the views and sign-off at 3761d13 in the same build folder (3761d13 changes only how the
+hand-off views are written). Figures are at SS (0.63 V, 100 C) with 5% OCV, 35 ps setup and 8 ps hold uncertainty
+unless a row names another corner or run. "Flow" figures are the flow's own reports; "sign-off" figures are `signoff
+run` on run 012's GDS.
 
 | Target | Limit | Result | State |
 |---|---|---|---|
-| Core clock, setup | 1.25 ns | Sign-off reports: worst +15.9 ps at SS, +174.9 ps at TT, +245.0 ps at FF (functional); +5,787 ps in shift mode at SS; no violated path. Flow: +47.2 ps after placement, +26.4 ps after the tree, +7.4 ps at global route, -58.1 ps extracted before repair, +12.2 ps finished; +16.3 ps on the final SPEF (final check) | met |
-| Hold | 8 ps uncertainty | Sign-off reports: worst +30.0 ps at SS, +17.5 ps at TT, +9.9 ps at FF, the same in shift mode. Flow: +30.0 ps at SS and +9.1 ps at FF finished | met (run 010: -4.8 ps at FF) |
-| Clock insertion delay, with macro clock pins | 350 ps | 337.9 ps on the final SPEF at SS (`make final-check`); 346.4 ps after the tree, 362.8 ps at global route | met |
-| Clock skew, with macro clock pins | 80 ps | 84.3 ps on the final SPEF at SS; 70.9 ps after the tree, 83.0 ps at global route | missed, listed |
-| Slew | 0.32 ns data, 60 ps clock | Sign-off: worst data pin 303.2 ps at FF (`_103791_/C`); the electrical group passes 13 of 13. Flow: 18 data pins over 288 ps at SS after the repair | met (the clocks group passes 16 of 16) |
+| Core clock, setup | 1.25 ns | Sign-off reports: worst +11.5 ps at SS, +170.7 ps at TT, +221.3 ps at FF (functional); +5,786 ps in shift mode at SS; no violated path. Flow: +47.2 ps after placement, +36.0 ps after the tree, +7.1 ps at global route, -29.8 ps extracted before repair, +10.6 ps finished and on the final SPEF (final check) | met |
+| Hold | 8 ps uncertainty | Sign-off reports: worst +25.0 ps at SS, +12.4 ps at TT, +2.2 ps at FF, the same in shift mode. Flow: +24.7 ps at SS and +2.5 ps at FF finished | met |
+| Clock insertion delay, with macro clock pins | 350 ps | 346.2 ps on the final SPEF at SS (`make final-check`); 346.4 ps after the tree, 374.4 ps at global route | met, by 3.8 ps |
+| Clock skew, with macro clock pins | 80 ps | 72.4 ps on the final SPEF at SS; 52.1 ps after the tree, 73.8 ps at global route (run 011: 84.3 ps) | met |
+| Slew | 0.32 ns data, 60 ps clock | Sign-off: the electrical group passes 13 of 13 (slew and load at every corner in both modes). Flow: 44 data pins over 288 ps at SS after the repair | met |
 | Function of the finished netlist | equal to the synthesized netlist and the RTL | Sign-off equivalence (6 of 6) and structure (7 of 7) pass; the RTL check and the gate-level bench had not reported. Scan shift through all 16 chains of the final netlist passes | partly read |
-| Size | about 50,000 cells as placed (first estimate, at depth 40) | corrected plan at depth 32: about 67,500 synthesized and 79,000 finished (the specification's Flip-flops and cells); measured 68,145 synthesized and 79,019 finished | within the corrected plan and under the ceiling of 100,000 |
+| Size | about 50,000 cells as placed (first estimate, at depth 40) | corrected plan at depth 32: about 67,500 synthesized and 79,000 finished (the specification's Flip-flops and cells); measured 68,145 synthesized and 79,642 finished | within the corrected plan and under the ceiling of 100,000 |
 | Tracker depth | 32 to 48 | 32 | the smallest legal depth |
-| Starting utilization | 53% | 53.2% on the frozen outline; 59% finished with the macros | met |
+| Starting utilization | 53% | 53.2% on the frozen outline; 59.1% finished with the macros | met |
 | Outline | 1.4 times taller than wide; die area at most 29,560 um2 | die 145.584 x 203.040 um (29,559 um2), core 143.424 x 200.880 um, 1.401 | met, fixed at RTL freeze |
-| SLVT share | at most 35% of cells | 16.3% at synthesis, 11.4% finished | met |
+| SLVT share | at most 35% of cells | 16.3% at synthesis, 11.7% finished | met |
 | Scan | 16 chains of at most 1,000 flops, one for `pclk` | 16 chains, longest 677, `pclk` chain 62, shifted on the final netlist | met |
-| Routing | no overflow, clean DRC | no global route overflow; 0 router violations after the detailed route and after the repair route; 750,912 um of wire, 951,920 vias; sign-off DRC had not reported | open (DRC) |
-| Repair route | routes only what the repair touched | 86 touched nets and the 4,855 nets that join a pin away from its access points, 1 h 7 min, no stop (run 010: a stop, then every net again in 1 h 49 min) | met |
-| Static IR drop | 3% per rail | passes in run 011's sign-off (2 of 2 items; the drop figure was not read before this was written; run 010: 0.86%, 5.4 mV, VSS) | met |
-| Layer RC set | estimated wire capacitance within 10% of OpenRCX for 90% of nets over 20 um | 67.2% on run 011 (the set was fitted on run 010, where it reads 65.9%); the flow's global route estimate 58.9%; the kit's values 41.3% on run 010 | missed, listed |
-| Stage margins (49, 34, 2 ps) | slack less margin within 40 ps of sign-off for 90% of the worst 200 endpoints at each stage | 91.0% after placement, 90.0% after the tree, 94.0% at global route (run 011; margins fitted on runs 007, 009, 010) | met |
+| Routing | no overflow, clean DRC | no global route overflow; 0 router violations after the detailed route and after the repair route; 755,074 um of wire, 959,917 vias; sign-off DRC had not reported | open (DRC) |
+| Repair route | routes only what the repair touched | 12 touched nets and the 4,774 nets that join a pin away from its access points, 1 h 36 min, no stop | met |
+| Static IR drop | 3% per rail | not yet reported in run 012's sign-off (run 011's sign-off: VDD 1.00%, 6.31 mV) | open |
+| Layer RC set | estimated wire capacitance within 10% of OpenRCX for 90% of nets over 20 um | 66.6% on run 012 (the set was fitted on run 010, where it reads 65.9%; run 011 67.2%); the flow's global route estimate 58.2%; the kit's values 41.3% on run 010 | missed, listed |
+| Stage margins (49, 34, 2 ps) | slack less margin within 40 ps of the final check for 90% of the worst 200 endpoints at each stage | 77.5% after placement, 98.0% after the tree, 93.0% at global route (run 012; margins fitted on runs 007, 009, 010; run 011: 91.0, 90.0, 94.0%) | missed after placement, listed; met after the tree and at global route |
 | cycles per line | at most 2.0 | 2.0 | met |
 | cycles per request, peak | at most 1.0 | 1.0 | met |
 | Memory latency | at most 4 | 3 | met |
 | Snoop latency | at most 5 | 4 | met |
-| Coverage | 90% of lines and branches | 100% of lines, 100% of branches (CI on 87d58aa) | met |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (CI on 87d58aa) | met |
+| Coverage | 90% of lines and branches | 100% of lines, 100% of branches (CI on 87d58aa; run 012's sign-off had not reported) | met |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (CI on 87d58aa; run 012's sign-off had not reported) | met |
 
-The throughput and latency rows come from the bench's workload run, in CI on a clean clone of 87d58aa and in the
-sign-off. The first size estimate assumed 40 entries and about 120 bits each; a tracker entry costs about 1,200 cells
-and the part that does not scale with depth about 29,000, so no legal depth reaches 50,000, and the specification now
-plans the size from the measured parts.
+The throughput and latency rows come from the bench's workload run, in the sign-off of run 012 and in CI. The first
+size estimate assumed 40 entries and about 120 bits each; a tracker entry costs about 1,200 cells and the part that
+does not scale with depth about 29,000, so no legal depth reaches 50,000, and the specification now plans the size
+from the measured parts.
 
 ![Placement by unit](doc/knapweed_ha_units.png)
 
-The placed database of run 011, drawn by `make unit-picture`. Green is intake and tracker, yellow the hint unit and
-its eight macros, cyan the combiner and the data buffer with its two macros, red the mesh output, memory interface
-and snoop issue, grey the rest (APB, counters, reset synchronizers). A cell takes its unit from its instance name,
-else from the unit named on the nets at its pins, else from the unit most of its neighbours hold. The hint unit's
-logic sits south-west of its macros, and the tracker fills the channels between them.
+The placed database of run 012 (the same placement as run 011's, from the same netlist), drawn by `make
+unit-picture`. Green is intake and tracker, yellow the hint unit and its eight macros, cyan the combiner and the data
+buffer with its two macros, red the mesh output, memory interface and snoop issue, grey the rest (APB, counters,
+reset synchronizers). A cell takes its unit from its instance name, else from the unit named on the nets at its pins,
+else from the unit most of its neighbours hold. The hint unit's logic sits south-west of its macros, and the tracker
+fills the channels between them.
 
 The block is flat, so flat timing across a hierarchy does not apply to it.
 
@@ -72,32 +70,31 @@ The RTL was frozen at commit df93d40. It has changed once since, in 7ce8eea, for
 `+test=reset_start` with Verilator seeds 5 and 6 stopped on RTL assertions at the first edge from a random start,
 before the first reset. The assertions now start at the first reset, through a flag that only they read. The RTL as
 read for synthesis is proven equivalent to df93d40's (Yosys `equiv_make`, `equiv_simple` and `equiv_induct`), and
-synthesis keeps the same 10,203 flip-flops, but ABC's mapping moved with the changed source: 68,145 cells in run 011
-against 67,236 in run 010. The outline stays fixed: `FROZEN_CORE_SIZE` in the floorplan settings holds the core of
-run 005, 143.424 by 200.880 um. A later RTL change needs a reason from a report, a review or a failing test.
+synthesis keeps the same 10,203 flip-flops, but ABC's mapping moved with the changed source: 68,145 cells in runs 011
+and 012 against 67,236 in run 010. The outline stays fixed: `FROZEN_CORE_SIZE` in the floorplan settings holds the
+core of run 005, 143.424 by 200.880 um. A later RTL change needs a reason from a report, a review or a failing test.
 
 ## What is open
 
 Each miss stands in `signoff/pending` with its figure.
 
-- Run 011's sign-off had not ended when this was written (see above); its verdict and `runs/signoff.csv` from it
-  are still to be read and committed.
-- Clock skew with the macro pins: 84.3 ps at SS on the final SPEF of run 011 (`make final-check`, limit 80; run 010:
-  86.1 ps). The tree stage balances on placement parasitics and read 70.9 ps; once the clock nets are routed the
-  earliest free registers come about 20 ps earlier against the latest gated ones. Three fixes have been made at
-  their causes: the leaf split (run 010), a gate clone by location (tried on run 010's placement, no gain, not used),
-  and the spread macro clock buffers with a balance that pads leaves as well as gates (run 011). The next step is a
-  balance on global route parasitics, where run 011's skew read 83.0 ps against 84.3 ps on the final SPEF.
-- Layer RC set: 67.2% of nets within 10% on run 011 against 90%. One value per layer cannot follow the share of
-  coupling in a net's capacitance; a least-squares fit (committed) and a search for the largest share within 10%
-  (67.6% on run 010, not committed) both stop there.
-- Run 011 was not one make call from a clean checkout: the list step of the repair stage read no window settings, and
-  the run went on from the repair stage at abe189d. The batched balance (c1705e4) and the flow library changes since
-  (block settings for the clock and scan ports, hand-off steps) are not yet built in a run. The closing run, `make
-  signoff` from a clean checkout with SIGNOFF PASS, and release 1.0 are still to be made.
-- `runs/signoff.csv` holds run 010's figures; run 011's sign-off writes new ones with `--record` when it ends.
+- Run 012's sign-off had not ended when this was written; its verdict and the `runs/signoff.csv` that it writes are still to be read and committed.
+- Layer RC set: 66.6% of nets within 10% on run 012 against 90%. One value per layer cannot follow the share of
+  coupling in a net's capacitance. The kit's values (41.3%), a fit to the least absolute error (committed) and a
+  search for the largest share within 10% (67.6% on run 010, not committed) all stop well short.
+- Stage margin after placement: 77.5% of the worst 200 endpoints within 40 ps on run 012 against 90% (run 011:
+  91.0%). The excess at placement spreads over more than 100 ps on this run, so no single margin reaches 90% (the
+  best, 68 ps, gives 89.0%). The likely cause is the batched clock balance, which pads early branches by 20 to 54 ps
+  after placement's ideal clocks. The tree and global route meet the target.
+- Release 1.0 is not made: `signoff run --release` compares a run with `runs/signoff.csv`, which holds run 012's
+  figures only from this commit on, and its whole run takes over an hour. It is to be run after a whole run of run 012's database has given SIGNOFF PASS.
+- Run 012 was not `make signoff` alone: its sign-off was started again at 3761d13 after the first start failed the
+  `rebuilt` check on run 011's views and on two view writers whose order changes by session (see the run record). A
+  clean checkout of 3761d13 or later should give the same views, which was not yet tried.
 
 Known weaknesses:
+- Insertion passes by 3.8 ps only. The balance pads early branches up to the latest register, so insertion is set by
+  the latest register of the unpadded tree, and global route read it 28 ps late (374.4 ps) before extraction.
 - One mutant survives the mutant check: bit 1 of a tracker entry's `hint_bits` held at 1 on the hold path of the
   lookup load. `formal/entry_hint.py` (`make formal`, in CI) proves on one entry, beside a copy with the mutant, that
   every output agrees and that the bits agree wherever the tracker reads them. The proof assumes the rules by which
@@ -105,8 +102,11 @@ Known weaknesses:
   proven, and the sign-off still counts the mutant as a survivor.
 - The clock balance after the tree (`clock_balance.tcl`) is tuned on placement parasitics and finds the tree
   builder's balance buffers by their `delaybuf_*` names. Each pad buffer also loads the branch above it, so the
-  balance stops at 55 ps of skew (c1705e4, not yet built in a run); run 011 padded one gate or leaf a round and
-  spent 25 minutes on it.
+  balance stops at 55 ps of skew. On the final SPEF of run 012 the skew was 72.4 ps.
+- The hand-off views are compared as text or figure by figure with each new build. Two writers order their output by
+  session (`write_sdc` the macros' derate lines, `write_timing_model` a pin's arcs to two clocks), and the flow sorts
+  both after writing. Another such order would fail the `rebuilt` check on an unchanged block. `liberty_order.py`
+  has no committed bad-input case.
 - The repair route's list of pin access nets (`route_access.py`) counts every access point of a master pin that
   falls on an instance's tracks, since the database does not say which access pattern the instance uses. A point
   that the router did not give the instance can hide a window without access point, and the route would then stop
@@ -135,6 +135,7 @@ Known weaknesses:
   reported. Setup swaps only speed edges up.
 - The bar of 1.4 um between macro pin edges and M5 straps rests on no failure: the detailed route failures that
   first pointed at the straps came from pins off the M4 tracks.
+
 
 ## Using it
 
@@ -172,7 +173,7 @@ cores; the mutant check took most of it.
 | `make layer-rc`, `make layer-rc-fit` | measures the layer RC set on a routed database against OpenRCX (`ROUTED_DB=`), and fits a new set from the last measurement |
 | `make stage-margin` | the stage margin table of a run's reports against the committed margins |
 | `make formal` | the proof that the surviving hint bit mutant cannot be seen at a tracker entry's outputs |
-| `make layout-picture`, `make routed-picture`, `make unit-picture` | the pictures in doc/ from the placed or the routed database; the unit picture colours the main units (`UNIT_DB=`) |
+| `make layout-picture`, `make routed-picture`, `make unit-picture`, `make clock-picture` | the pictures in doc/ from the placed, clock tree or routed database; the unit picture colours the main units (`UNIT_DB=`), the clock picture each clock gate's registers by their spread (`CLOCK_PICTURE_DB=`) |
 | `make rebuild` | removes build/ results and rebuilds to GDS from the committed files |
 
 `make signoff` takes about six hours and runs outside CI. With `SIGNOFF_RECORD=1` in the environment
