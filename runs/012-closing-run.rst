@@ -208,7 +208,7 @@ Sign-off
 
 ``SIGNOFF_RECORD=1 make signoff-checks`` at 3761d13 rebuilt the views and started ``signoff run
 signoff/knapweed_ha.toml -j 8 -D database=6_final.odb --record`` at 02:35. The groups that had reported when this
-section was written all passed::
+run was stopped all passed::
 
     PASS  lock         2 of 2 items passed
     PASS  rebuilt      5 of 5 items passed
@@ -243,4 +243,19 @@ section was written all passed::
      - +5,787 ps
 
 The sign-off's long steps are two Verilator builds of the flat netlist, which took the run's slots for over half an
-hour each, so most groups reported late.
+hour each, and the routing check, which runs the router's checker over the whole block in several tilings at about
+36 minutes each. Power, the benches, IR drop, constraints, clocks, exceptions, SDC, coverage, routing, the
+gate-level simulation, DRC, mutants and the RTL check had not reported at 04:07, 92 minutes in, and the run was
+stopped there, because the session ended. Run 012 therefore has no verdict and no ``runs/signoff.csv`` of its own.
+The build folder keeps the finished block, so the whole sign-off can run again on it without the flow.
+
+What failed or went unchecked
+-----------------------------
+
+- The whole sign-off did not end, so the block is still not signed off and release 1.0 is not made.
+- The layer RC set's correlation, 66.6% against 90%, listed.
+- The stage margin after placement, 77.5% against 90%, listed.
+- The run was not one ``make signoff``: the sign-off ran again at 3761d13 after the committed views were replaced
+  and their writers' order fixed. No clean checkout of 3761d13 has yet shown that the views come out the same.
+- ``liberty_order.py`` has no committed bad-input case.
+- Clock insertion passes by 3.8 ps only.

@@ -12,7 +12,7 @@ mesh-stop blocks are meant to take over: a small Tcl library driven by make, on 
 The picture is the finished database of run 012, written by `make routed-picture`. Hint macros stand on the west
 side in two rows of two facing pairs, the data macros in the south.
 
-The block is not signed off yet. Run 012 built it from a clean clone of e914e81 to GDS in one make call, and the clock targets now pass on the final SPEF (insertion 346.2 ps, skew 72.4 ps). Its first sign-off start failed the `rebuilt` check on run 011's committed views and was stopped; 3761d13 commits run 012's views and makes their writers' order fixed, and the whole sign-off then ran again in the same build folder (`signoff run` with `--record`, started at 02:35). When this was written the groups that had reported all passed: lock, rebuilt, placement, design, size, grid, structure, LVS, equivalence, crossings, electrical, parasitics, slack (36 of 36) and corners, and macros; the others were still running, and no verdict is claimed here. Of the project's own checks, the clock, scan shift, four-state, floorplan and placed-block checks pass, and the layer RC set and the stage margin after placement miss their targets. Each miss is in `signoff/pending` with its figure, and below.
+The block is not signed off yet. Run 012 built it from a clean clone of e914e81 to GDS in one make call, and the clock targets now pass on the final SPEF (insertion 346.2 ps, skew 72.4 ps). Its first sign-off start failed the `rebuilt` check on run 011's committed views and was stopped; 3761d13 commits run 012's views and makes their writers' order fixed, and the whole sign-off then ran again in the same build folder (`signoff run` with `--record`, started at 02:35). The groups that reported all passed: lock, rebuilt, placement, design, size, grid, structure, LVS, equivalence, crossings, electrical, parasitics, slack (36 of 36), corners and macros. The session ended 92 minutes into the run, before power, the benches, IR drop, constraints, clocks, exceptions, SDC, coverage, routing, the gate-level simulation, DRC, mutants and the RTL check reported, so the run has no verdict. Of the project's own checks, the clock, scan shift, four-state, floorplan and placed-block checks pass, and the layer RC set and the stage margin after placement miss their targets. Each miss is in `signoff/pending` with its figure, and below.
 
 ## Targets and results
 
@@ -78,7 +78,7 @@ core of run 005, 143.424 by 200.880 um. A later RTL change needs a reason from a
 
 Each miss stands in `signoff/pending` with its figure.
 
-- Run 012's sign-off had not ended when this was written; its verdict and the `runs/signoff.csv` that it writes are still to be read and committed.
+- Run 012's whole sign-off was stopped before its end (see above). It is to be run again on run 012's build folder, and its verdict and the `runs/signoff.csv` that it writes committed. `runs/signoff.csv` still holds run 010's figures.
 - Layer RC set: 66.6% of nets within 10% on run 012 against 90%. One value per layer cannot follow the share of
   coupling in a net's capacitance. The kit's values (41.3%), a fit to the least absolute error (committed) and a
   search for the largest share within 10% (67.6% on run 010, not committed) all stop well short.
