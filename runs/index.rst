@@ -121,4 +121,15 @@ the standard-cell area in um2. A dash means that the stage was not reached.
      - 0 (partial run)
      - 10,805
 
+   * - 012 closing run from a clean checkout
+     - 7ce8eea RTL; e914e81 from a clean checkout to GDS (``make signoff``), views and sign-off at 3761d13, same build
+       folder
+     - GDS; whole sign-off stopped 92 minutes in by the session's end, every group reported by then passed, no verdict
+     - +47.2 placed; +36.0 after the tree; +7.1 at global route; -29.8 extracted; +10.6 finished; +11.5 at sign-off
+     - 0
+     - +2.5 at FF finished; +2.2 at FF at sign-off
+     - 0
+     - not reported
+     - 10,906
+
 Each run has a record of its own in this folder, titled with the run's number and name.
