@@ -107,7 +107,8 @@ cts: $(RESULTS)/4_cts.odb
 
 $(STAMPS)/cts.json: $(VARIABLES) $(PLACED_DB) FORCE
 	@$(STAMP) --stage cts --variables $(VARIABLES) --after $(STAMPS)/place.json --out $@ --exclude $(ROUTE_SETTINGS) \
-	  --files "flow/lib/clock*" flow/lib/scan_ports.tcl flow/lib/scan_reorder.tcl flow/lib/common.tcl
+	  --files flow/lib/clock_balance.tcl flow/lib/clock_finish.tcl flow/lib/clock_macros.tcl flow/lib/clock_prepare.tcl \
+	    flow/lib/clock_report.tcl flow/lib/clock_split.tcl flow/lib/scan_ports.tcl flow/lib/scan_reorder.tcl flow/lib/common.tcl
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.json
 	$(ORFS) do-cts
