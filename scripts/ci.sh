@@ -66,6 +66,8 @@ else
 fi
 step early signoff_step build/ci/early --early "$(make -s placed-db)"
 step floorplan make check-floorplan
+# Bad-input cases of the Liberty order, clock and floorplan checks (the floorplan's on the placed block)
+step own-cases make own-cases
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"

@@ -1,4 +1,4 @@
-# Final block targets
+# Final block targets: the SLVT share, and the clock arrivals that scripts/check_clock.py judges
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PROJECT_DIR)/flow/lib/common.tcl
 source $::env(PROJECT_DIR)/flow/lib/clock_report.tcl
@@ -13,17 +13,38 @@ read_spef $::env(SPEF_FILE)
 set_propagated_clock [all_clocks]
 set scene [lindex $::env(CORNERS) 0]
 
-# Check clock insertion and skew with the macro clock pins
+# Report clock insertion and skew with the macro clock pins, and write every such pin's arrival for the clock check
+# (scripts/check_clock.py, which judges them against the limits)
 set failures {}
 set clock $::env(CLOCK_PORT)
-lassign [report_clock_insertion $clock $scene $::env(REPORTS_DIR)/6_final_clock_insertion.txt] insertion skew
+report_clock_insertion $clock $scene $::env(REPORTS_DIR)/6_final_clock_insertion.txt
 report_clock_levels $clock $scene $::env(REPORTS_DIR)/6_final_clock_levels.txt
-if { $insertion > $::env(CLOCK_INSERTION_MAX_PS) } {
-  lappend failures [format "insertion %.1f ps is over %s ps" $insertion $::env(CLOCK_INSERTION_MAX_PS)]
+set handle [open $::env(REPORTS_DIR)/6_final_clock_arrivals.tsv w]
+puts $handle "# clock $clock at $scene"
+puts $handle "pin\tkind\tarrival_ps"
+set macro_pins [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set pin [sta::find_pin "[$inst getName]/$::env(MACRO_CLOCK_PIN)"]
+    if { $pin ne "NULL" && $pin ne "" } {
+      dict set macro_pins [sta::get_full_name $pin] 1
+      set arrival [clock_arrival_ps $pin $clock $scene]
+      if { $arrival ne "" } {
+        puts $handle [format "%s\tmacro\t%.4f" [sta::get_full_name $pin] $arrival]
+      }
+    }
+  }
 }
-if { $skew > $::env(CLOCK_SKEW_MAX_PS) } {
-  lappend failures [format "skew %.1f ps is over %s ps" $skew $::env(CLOCK_SKEW_MAX_PS)]
+foreach pin [sta::all_registers -clock_pins] {
+  if { [string match "ICG*" [[[$pin instance] cell] name]] || [dict exists $macro_pins [sta::get_full_name $pin]] } {
+    continue
+  }
+  set arrival [clock_arrival_ps $pin $clock $scene]
+  if { $arrival ne "" } {
+    puts $handle [format "%s\tregister\t%.4f" [sta::get_full_name $pin] $arrival]
+  }
 }
+close $handle
 
 # Check the SLVT share
 if { [catch { check_vt_share $::env(SLVT_MAX_PCT) } message] } {
@@ -42,4 +63,4 @@ foreach failure $failures {
 if { [llength $failures] } {
   error "final: [llength $failures] block targets missed"
 }
-puts "final: block targets pass"
+puts "final: block targets pass (SLVT share; clock arrivals written for the clock check)"

@@ -105,8 +105,7 @@ Known weaknesses:
   balance stops at 55 ps of skew. On the final SPEF of run 012 the skew was 72.4 ps.
 - The hand-off views are compared as text or figure by figure with each new build. Two writers order their output by
   session (`write_sdc` the macros' derate lines, `write_timing_model` a pin's arcs to two clocks), and the flow sorts
-  both after writing. Another such order would fail the `rebuilt` check on an unchanged block. `liberty_order.py`
-  has no committed bad-input case.
+  both after writing. Another such order would fail the `rebuilt` check on an unchanged block.
 - The repair route's list of pin access nets (`route_access.py`) counts every access point of a master pin that
   falls on an instance's tracks, since the database does not say which access pattern the instance uses. A point
   that the router did not give the instance can hide a window without access point, and the route would then stop
@@ -153,7 +152,10 @@ small good and broken netlists (`make scan-shift-cases`); the layer RC check on 
 capacitance cut by 30%, which must fail (`make rc-case rc-case-cut`); the stage margin table on its good, missing and
 broken cases (`make margin-cases`); the proof on the tracker entry's hint bits (`make formal`); the flow through
 placement with its constraint, macro and supply gate (`make ci-flow`); `signoff run --early` on the placed database;
-and the floorplan and scan check (`make check-floorplan`). It prints `N passed, N failed` at the end. On a clean clone
+the floorplan and scan check (`make check-floorplan`); and the bad-input cases of the hand-off Liberty order, the
+clock insertion and skew check and the floorplan check (`make own-cases`: a shuffled, an unclosed and an unreadable
+Liberty file, arrivals written by hand with a late register, an unreadable line and a missing macro pin, and copies
+of the placed block with a hint macro turned and the clock pin moved). It prints `N passed, N failed` at the end. On a clean clone
 of 87d58aa with an empty HOME it gave 11 passed, 0 failed in 66 minutes, with a flow run beside it on the same
 cores; the mutant check took most of it.
 
@@ -172,6 +174,7 @@ cores; the mutant check took most of it.
 | `make handoff` | GDS, netlist, SPEF, the constraints of both modes, LEF abstract and one Liberty view a corner, in build/handoff. Each corner's view is written in a session of its own (`handoff_view.tcl`) from the block's SDC without its driving cells and output loads, which `write_timing_model` would fold into every arc. `make handoff-views` copies the LEF, Liberty and SDC views into `views/` to be committed |
 | `make layer-rc`, `make layer-rc-fit` | measures the layer RC set on a routed database against OpenRCX (`ROUTED_DB=`), and fits a new set from the last measurement |
 | `make stage-margin` | the stage margin table of a run's reports against the committed margins |
+| `make own-cases` | the bad-input cases of the Liberty order, clock and floorplan checks (`liberty-cases`, `clock-cases`, `floorplan-cases`) |
 | `make formal` | the proof that the surviving hint bit mutant cannot be seen at a tracker entry's outputs |
 | `make layout-picture`, `make routed-picture`, `make unit-picture`, `make clock-picture` | the pictures in doc/ from the placed, clock tree or routed database; the unit picture colours the main units (`UNIT_DB=`), the clock picture each clock gate's registers by their spread (`CLOCK_PICTURE_DB=`) |
 | `make rebuild` | removes build/ results and rebuilds to GDS from the committed files |
@@ -180,7 +183,7 @@ cores; the mutant check took most of it.
 (`SIGNOFF_RECORD=1 make signoff`) it also writes `runs/signoff.csv`; given on make's command line instead, the
 setting would become a stage input like `NUM_CORES`, and a later make call without it would rebuild every stage. Its own checks are: the scan shift simulation on the
 final netlist, the four-state simulation, clock insertion and skew with the macro clock pins at SS on the extracted
-routed block (`make final-check`, which also holds the SLVT share), and the floorplan and scan targets on the routed
+routed block (`make final-check`: the flow writes every such pin's arrival, `scripts/check_clock.py` judges them, and the flow also holds the SLVT share), and the floorplan and scan targets on the routed
 block, then the placed block's gate, the stage slack table and the stage margin table. It builds the hand-off views
 before the sign-off.
 
