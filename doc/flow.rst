@@ -88,7 +88,12 @@ The placed, extracted and finished blocks are checked by targets of their own:
        setup slack for the stage margin table. ``ci-check`` runs the same check without building
    * - ``final-check``
      - Clock insertion and skew with the macro clock pins, and the SLVT share, on the finished block with its
-       extracted parasitics at SS (``final_check.tcl``)
+       extracted parasitics at SS. ``final_check.tcl`` writes the arrival of every register and macro clock pin
+       (``6_final_clock_arrivals.tsv``) and checks the SLVT share; ``scripts/check_clock.py`` judges insertion and
+       skew against the block's limits (``CLOCK_INSERTION_MAX_PS``, ``CLOCK_SKEW_MAX_PS``)
+   * - ``own-cases``
+     - The bad-input cases of the Liberty order, the clock check and the floorplan check, which CI runs: each
+       check must fail with the line that names the fault (``mk/cases.mk``, inputs in ``tests/cases``)
    * - ``check-floorplan``, ``final-floorplan``
      - Floorplan and scan targets on the placed or finished block
    * - ``handoff``
