@@ -160,13 +160,13 @@ SDC assumes.
      - 276.0 to 335.1 ps
    * - Mean arrival at the registers, from which the port budgets count
      -
-     - 271.0 ps at SS, 216.1 ps at TT, 188.7 ps at FF (run 010)
+     - 281.2 ps at SS, 224.6 ps at TT, 196.5 ps at FF
    * - Skew of the port registers about that mean, SS
      - 62.5 ps
-     - 34.0 ps (run 010)
+     - 41.2 ps (at TT 34.8 ps, at FF 31.9 ps)
 
 The first four rows are the flow's final check on the extracted block, and the last two the sign-off's clock
-check. The ``pclk`` tree's mean arrival is 119.6 ps at SS (run 010, sign-off). The Liberty views carry the
+check of run 012. The ``pclk`` tree's mean arrival is 116.8 ps at SS (run 012, sign-off). The Liberty views carry the
 ``core_clk`` tree as its minimum and maximum clock tree paths: 231.0 to 340.2 ps in the slow view and 166.3 to
 246.2 ps in the fast view (run 012). They are written without the BUFx8 on the clock pin, and so read lower than
 the figures above.
@@ -213,10 +213,10 @@ The scan and test pins have a budget of 625 ps against ``core_clk`` in functiona
 ports (``scan_in[15]``, ``scan_out[15]``) 625 ps against ``pclk``. The resets are asynchronous and have no budget.
 Inside the block each reset pin reaches its synchronizer within 1,250 ps.
 
-At sign-off no port path missed setup or hold at any corner in either mode (run 010). The block's one hold miss
-lies between two of its flops. The worst port paths in the functional mode were these:
+At sign-off no port path missed setup or hold at any corner in either mode (run 012). The worst port paths in the
+functional mode were these (the sign-off's ``timing/func/*/sta.tsv``):
 
-.. list-table:: Port paths with the least slack (run 010, sign-off)
+.. list-table:: Port paths with the least slack (run 012, sign-off)
    :header-rows: 1
    :widths: 28 42 10 20
 
@@ -225,17 +225,25 @@ lies between two of its flops. The worst port paths in the functional mode were 
      - Corner
      - Slack
    * - Setup, input
-     - ``mesh_rsp_ready`` to ``head_data[263]``, the worst setup path of the block
+     - ``mesh_rsp_ready`` to ``head_data[44]``
      - SS
-     - +4.9 ps
+     - +34.9 ps
    * - Setup, output
-     - to ``sock0_dat_ready``
+     - ``u_core_reset.released`` to ``sock2_snp_valid``
      - SS
-     - +73.6 ps
-   * - Hold, output
-     - to ``sock2_snp_addr[30]``
+     - +91.3 ps
+   * - Hold, input
+     - ``scan_in[14]`` to the scan input of ``mem_wdat_data[36]``, the worst hold path of the block
      - FF
-     - +27.4 ps
+     - +2.2 ps
+   * - Hold, output
+     - ``sock1_snp_addr[6]`` to its port
+     - FF
+     - +40.0 ps
+
+The block's worst setup path (+11.5 ps at SS) lies between two of its registers. The scan inputs' hold at FF is
+the least margin on any port: it counts from a minimum input delay of 0 ps after the mean clock arrival, so the
+chip's scan inputs must not change earlier than that.
 
 Resets
 ------
@@ -303,16 +311,16 @@ limit to which its sign-off holds it, even though it uses less.
 
    * - Rail
      - Limit
-     - Drop (run 010)
+     - Drop (run 012)
    * - VDD
      - 3%
-     - 0.72% (4.5 mV)
+     - 1.02% (6.41 mV)
    * - VSS
      - 3%
-     - 0.86% (5.4 mV)
+     - 0.89% (5.61 mV)
 
 The analysis used the sign-off workload's activity and added 1.2 mW for each hint macro and 2.5 mW for each data
-macro, 14.6 mW in all. The block's power on that workload is 58.4 mW (run 010). Both rest on the fakeram macros'
+macro, 14.6 mW in all. The block's power on that workload is 61.2 mW at SS (run 012). Both rest on the fakeram macros'
 stated power, so they are estimates.
 
 Test
