@@ -36,7 +36,7 @@ signoff_whole() {
     local verdict
     verdict=$(grep -E '^SIGNOFF ' "$out.log" | tail -1)
     echo "signoff: verdict ${verdict:-none}"
-    [ "$status" -eq 0 ] && [[ "$verdict" == "SIGNOFF PASS" ]]
+    [ "$status" -eq 0 ] && [[ "$verdict" == "SIGNOFF PASS "* ]]
 }
 
 for name in 6_final.odb 6_final.gds 6_final.v 6_final.spef; do
