@@ -13,8 +13,9 @@ lists the macros' derate lines and ``write_timing_model`` lists ``scan_en``'s ar
 an order that differs by session. 7ce0fa1 sorts the derate lines and commits run 012's views, and 3761d13 puts each
 pin's timing groups in one order (``liberty_order.py``) and commits the views again. Neither touches a flow stage,
 and every stamp read its inputs as unchanged. ``SIGNOFF_RECORD=1 make signoff-checks`` at 3761d13 in the same build
-folder then built the views a second time and ran the whole sign-off and the own checks. The figures below are of
-e914e81 up to GDS and of 3761d13 for the views and the sign-off.
+folder then built the views a second time and started the whole sign-off, which the end of a session stopped. It was
+started a third time at 02a46a4 in the same build folder and gave SIGNOFF PASS (see `Sign-off`_). The figures below
+are of e914e81 up to GDS, of 3761d13 for the committed views and of 02a46a4 for the sign-off.
 
 Flow
 ----
@@ -206,27 +207,48 @@ The stage slack and margin tables in ``runs/`` are the hand-run copies, labelled
 Sign-off
 --------
 
-``SIGNOFF_RECORD=1 make signoff-checks`` at 3761d13 rebuilt the views and started ``signoff run
-signoff/knapweed_ha.toml -j 8 -D database=6_final.odb --record`` at 02:35. The groups that had reported when this
-run was stopped all passed::
+The first whole sign-off at 3761d13 (started 02:35) was stopped 92 minutes in by the end of a session, with every
+group that had reported passed. It was run again on the same build folder, at 02a46a4, whose changes since 3761d13
+are records and the clock tree stage's input list (the picture script ``clock_gates_image.tcl`` no longer counts as
+a tree input; every stamp read its inputs as unchanged, and no stage ran). ``SIGNOFF_RECORD=1 make signoff-checks``
+built the views a third time and ran ``signoff run signoff/knapweed_ha.toml -j 8 -D database=6_final.odb --record``
+from 05:21 to 08:05 (9,831 s)::
 
     PASS  lock         2 of 2 items passed
     PASS  rebuilt      5 of 5 items passed
     PASS  placement    4 of 4 items passed
-    PASS  design       14 of 14 items passed
     PASS  size         2 of 2 items passed
     PASS  grid         7 of 7 items passed
     PASS  structure    7 of 7 items passed
+    PASS  design       14 of 14 items passed
     PASS  lvs          7 of 7 items passed
-    PASS  equiv        6 of 6 items passed
-    PASS  crossings    5 of 5 items passed
-    PASS  electrical   13 of 13 items passed
     PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
     PASS  slack        36 of 36 items passed
     PASS  corners      11 of 11 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          21 of 21 items passed
+    PASS  crossings    5 of 5 items passed
+    PASS  power        4 of 4 items passed
+    PASS  bench        16 of 16 items passed
     PASS  macros       11 of 11 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  goals        5 of 5 items passed
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS knapweed_ha: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-.. list-table:: Worst slack at sign-off (``timing/*/*/sta.tsv``)
+``runs/signoff.csv`` is this run's, committed in 1c4470d.
+
+.. list-table:: Sign-off figures (``report.json``)
    :header-rows: 1
 
    * - Figure
@@ -241,21 +263,71 @@ run was stopped all passed::
    * - setup, shift mode, SS
      - +5,786 ps
      - +5,787 ps
+   * - worst data slew, SS / FF (limit 320 ps)
+     - 302.5 / 300.0 ps
+     -
+   * - clock slew, TT (limit 60 ps)
+     - 38.3 ps
+     -
+   * - port register skew about the mean arrival, core_clk, SS / TT / FF (limit 62.5 ps)
+     - 41.2 / 34.8 / 31.9 ps, about 281.2 / 224.6 / 196.5 ps
+     -
+   * - static IR drop, VDD / VSS (limit 3%)
+     - 1.02% (6.41 mV) / 0.89% (5.61 mV)
+     - VDD 1.00% (6.31 mV)
+   * - power, workload at SS
+     - 61.2 mW
+     -
+   * - coverage, lines / branches
+     - 100% (800 of 800) / 100% (357 of 357)
+     -
+   * - mutants, all / control
+     - 29 of 30 / 20 of 20 (3 more proved equivalent)
+     -
+   * - DRC
+     - 258 rules on 63 of the die's 315 windows, nothing judged; 60,431 markers in 17 rules that stock blocks
+       break too, which the check does not judge
+     -
 
-The sign-off's long steps are two Verilator builds of the flat netlist, which took the run's slots for over half an
-hour each, and the routing check, which runs the router's checker over the whole block in several tilings at about
-36 minutes each. Power, the benches, IR drop, constraints, clocks, exceptions, SDC, coverage, routing, the
-gate-level simulation, DRC, mutants and the RTL check had not reported at 04:07, 92 minutes in, and the run was
-stopped there, because the session ended. Run 012 therefore has no verdict and no ``runs/signoff.csv`` of its own.
-The build folder keeps the finished block, so the whole sign-off can run again on it without the flow.
+The sign-off's notes: the IR drop is static with ideal supplies at the 13 VDD and 14 VSS pin shapes on M9; the
+routing check held nets with a non-default rule to the LEF's spacing, not to that rule's; the DRC deck ran on a
+sample of windows; the surviving mutant is bit 1 of ``hint_bits`` of a tracker entry held at 1 (see the README);
+the RTL check compared the netlist with scan_en at 0 and did not compare the 16 scan outputs.
+
+The long steps are the RTL check (its proof and random cycles ended at 9,820 s), two Verilator builds of the flat
+netlist (about half an hour each) and the routing check's tilings.
+
+Own checks after the sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/signoff.sh`` then ran the own checks: 7 passed, 2 failed::
+
+    signoff: FAIL signoff (9831 s)
+    signoff: pass fourstate (1 s)
+    signoff: pass scan-shift (49 s)
+    signoff: pass final-check (71 s)
+    check_floorplan: 32 passed, 0 failed
+    signoff: pass final-floorplan (37 s)
+    signoff: pass placed-check
+    signoff: pass stage-slack
+    stage margin: FAIL make at 02a46a4 place: 77.5% within 40 ps, under 90%
+    signoff: FAIL stage-margin (0 s)
+
+The first failure is the script's. It compared the whole verdict line with ``SIGNOFF PASS``, but the line goes on
+with the design's name and counts. 54a8bca takes a line that begins with ``SIGNOFF PASS`` as a pass. The second is
+the listed placement margin. The final check in this run was the one at 02a46a4, which judged insertion and skew in
+``final_check.tcl``. At 0683f13 that judgement moved to ``scripts/check_clock.py``, which read that check's arrivals
+of all 10,141 register and 10 macro clock pins of this block: insertion 346.2 ps and skew 72.5 ps, pass. The arrivals
+were written to two decimals, and 72.5 is the rounded difference. The report of the Tcl check reads 72.4 ps.
 
 What failed or went unchecked
 -----------------------------
 
-- The whole sign-off did not end, so the block is still not signed off and release 1.0 is not made.
+- The sign-off script counted the passing whole sign-off as a failed step, because it read the verdict line whole
+  (fixed in 54a8bca, not yet run in a ``make signoff``).
 - The layer RC set's correlation, 66.6% against 90%, listed.
 - The stage margin after placement, 77.5% against 90%, listed.
-- The run was not one ``make signoff``: the sign-off ran again at 3761d13 after the committed views were replaced
-  and their writers' order fixed. No clean checkout of 3761d13 has yet shown that the views come out the same.
-- ``liberty_order.py`` has no committed bad-input case.
+- The run was not one ``make signoff``: the sign-off ran again at 3761d13 and at 02a46a4 after the committed views
+  were replaced and their writers' order fixed. A clean checkout's rebuild of the block and its views, compared
+  with the committed views, is recorded in the release record.
 - Clock insertion passes by 3.8 ps only.

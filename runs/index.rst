@@ -122,14 +122,14 @@ the standard-cell area in um2. A dash means that the stage was not reached.
      - 10,805
 
    * - 012 closing run from a clean checkout
-     - 7ce8eea RTL; e914e81 from a clean checkout to GDS (``make signoff``), views and sign-off at 3761d13, same build
-       folder
-     - GDS; whole sign-off stopped 92 minutes in by the session's end, every group reported by then passed, no verdict
+     - 7ce8eea RTL; e914e81 from a clean checkout to GDS (``make signoff``), views at 3761d13, sign-off at 02a46a4,
+       same build folder
+     - GDS and whole sign-off: SIGNOFF PASS, 29 passed (the first start at 3761d13 was stopped by a session's end)
      - +47.2 placed; +36.0 after the tree; +7.1 at global route; -29.8 extracted; +10.6 finished; +11.5 at sign-off
      - 0
      - +2.5 at FF finished; +2.2 at FF at sign-off
      - 0
-     - not reported
+     - 0 judged (258 rules on 63 of 315 windows)
      - 10,906
 
 Each run has a record of its own in this folder, titled with the run's number and name.
