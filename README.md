@@ -12,13 +12,19 @@ mesh-stop blocks are meant to take over: a small Tcl library driven by make, on 
 The picture is the finished database of run 012, written by `make routed-picture`. Hint macros stand on the west
 side in two rows of two facing pairs, the data macros in the south.
 
-The block is not signed off yet. Run 012 built it from a clean clone of e914e81 to GDS in one make call, and the clock targets now pass on the final SPEF (insertion 346.2 ps, skew 72.4 ps). Its first sign-off start failed the `rebuilt` check on run 011's committed views and was stopped; 3761d13 commits run 012's views and makes their writers' order fixed, and the whole sign-off then ran again in the same build folder (`signoff run` with `--record`, started at 02:35). The groups that reported all passed: lock, rebuilt, placement, design, size, grid, structure, LVS, equivalence, crossings, electrical, parasitics, slack (36 of 36), corners and macros. The session ended 92 minutes into the run, before power, the benches, IR drop, constraints, clocks, exceptions, SDC, coverage, routing, the gate-level simulation, DRC, mutants and the RTL check reported, so the run has no verdict. Of the project's own checks, the clock, scan shift, four-state, floorplan and placed-block checks pass, and the layer RC set and the stage margin after placement miss their targets. Each miss is in `signoff/pending` with its figure, and below.
+The block is signed off. Run 012 built it from a clean clone of e914e81 to GDS in one make call, and the whole
+sign-off on that build (`signoff run signoff/knapweed_ha.toml --record`, at 02a46a4) gave **SIGNOFF PASS** in both
+modes, 29 checks passed and none open. Its figures are in `runs/signoff.csv`. The clock targets pass on the final
+SPEF (insertion 346.2 ps against 350, skew 72.4 ps against 80). Two of the specification's measured results miss
+their targets and are listed in `signoff/pending`: the layer RC set's correlation (66.6% against 90%) and the stage
+margin after placement (77.5% against 90%). The release run (`signoff run --release`) of release 1.0 is recorded
+under "Release 1.0" below.
 
 ## Targets and results
 
 Figures are from the run record "012 Closing run from a clean checkout" in `runs/`: `make signoff` from a clean
-clone of e914e81 to GDS, and the views and sign-off at 3761d13 in the same build folder (3761d13 changes only how the
-hand-off views are written). Figures are at SS (0.63 V, 100 C) with 5% OCV, 35 ps setup and 8 ps hold uncertainty
+clone of e914e81 to GDS, the committed views from 3761d13 and the whole sign-off at 02a46a4, in the same build folder
+(neither commit changes a flow stage). Figures are at SS (0.63 V, 100 C) with 5% OCV, 35 ps setup and 8 ps hold uncertainty
 unless a row names another corner or run. "Flow" figures are the flow's own reports; "sign-off" figures are `signoff
 run` on run 012's GDS.
 
@@ -28,25 +34,25 @@ run` on run 012's GDS.
 | Hold | 8 ps uncertainty | Sign-off reports: worst +25.0 ps at SS, +12.4 ps at TT, +2.2 ps at FF, the same in shift mode. Flow: +24.7 ps at SS and +2.5 ps at FF finished | met |
 | Clock insertion delay, with macro clock pins | 350 ps | 346.2 ps on the final SPEF at SS (`make final-check`); 346.4 ps after the tree, 374.4 ps at global route | met, by 3.8 ps |
 | Clock skew, with macro clock pins | 80 ps | 72.4 ps on the final SPEF at SS; 52.1 ps after the tree, 73.8 ps at global route (run 011: 84.3 ps) | met |
-| Slew | 0.32 ns data, 60 ps clock | Sign-off: the electrical group passes 13 of 13 (slew and load at every corner in both modes). Flow: 44 data pins over 288 ps at SS after the repair | met |
-| Function of the finished netlist | equal to the synthesized netlist and the RTL | Sign-off equivalence (6 of 6) and structure (7 of 7) pass; the RTL check and the gate-level bench had not reported. Scan shift through all 16 chains of the final netlist passes | partly read |
+| Slew | 0.32 ns data, 60 ps clock | Sign-off: electrical 13 of 13 (worst data slew 302.5 ps at SS, 300.0 ps at FF), clock slew 38.3 ps at TT. Flow: 44 data pins over 288 ps at SS after the repair | met |
+| Function of the finished netlist | equal to the synthesized netlist and the RTL | Sign-off: equivalence 6 of 6, structure 7 of 7, RTL check 6 of 6 (scan_en at 0, scan outputs not compared), gate-level bench 24 of 24 on the synthesized and final netlists from three random starts and all ones. Scan shift through all 16 chains of the final netlist passes | met |
 | Size | about 50,000 cells as placed (first estimate, at depth 40) | corrected plan at depth 32: about 67,500 synthesized and 79,000 finished (the specification's Flip-flops and cells); measured 68,145 synthesized and 79,642 finished | within the corrected plan and under the ceiling of 100,000 |
 | Tracker depth | 32 to 48 | 32 | the smallest legal depth |
 | Starting utilization | 53% | 53.2% on the frozen outline; 59.1% finished with the macros | met |
 | Outline | 1.4 times taller than wide; die area at most 29,560 um2 | die 145.584 x 203.040 um (29,559 um2), core 143.424 x 200.880 um, 1.401 | met, fixed at RTL freeze |
 | SLVT share | at most 35% of cells | 16.3% at synthesis, 11.7% finished | met |
 | Scan | 16 chains of at most 1,000 flops, one for `pclk` | 16 chains, longest 677, `pclk` chain 62, shifted on the final netlist | met |
-| Routing | no overflow, clean DRC | no global route overflow; 0 router violations after the detailed route and after the repair route; 755,074 um of wire, 959,917 vias; sign-off DRC had not reported | open (DRC) |
+| Routing | no overflow, clean DRC | no global route overflow; 0 router violations after the detailed route and after the repair route; 755,074 um of wire, 959,917 vias; sign-off routing 6 of 6 and DRC 3 of 3 (the deck on 63 of 315 windows; markers in 17 rules that stock blocks break too are not judged) | met |
 | Repair route | routes only what the repair touched | 12 touched nets and the 4,774 nets that join a pin away from its access points, 1 h 36 min, no stop | met |
-| Static IR drop | 3% per rail | not yet reported in run 012's sign-off (run 011's sign-off: VDD 1.00%, 6.31 mV) | open |
+| Static IR drop | 3% per rail | VDD 1.02% (6.41 mV), VSS 0.89% (5.61 mV), sign-off at 61.2 mW | met |
 | Layer RC set | estimated wire capacitance within 10% of OpenRCX for 90% of nets over 20 um | 66.6% on run 012 (the set was fitted on run 010, where it reads 65.9%; run 011 67.2%); the flow's global route estimate 58.2%; the kit's values 41.3% on run 010 | missed, listed |
 | Stage margins (49, 34, 2 ps) | slack less margin within 40 ps of the final check for 90% of the worst 200 endpoints at each stage | 77.5% after placement, 98.0% after the tree, 93.0% at global route (run 012; margins fitted on runs 007, 009, 010; run 011: 91.0, 90.0, 94.0%) | missed after placement, listed; met after the tree and at global route |
 | cycles per line | at most 2.0 | 2.0 | met |
 | cycles per request, peak | at most 1.0 | 1.0 | met |
 | Memory latency | at most 4 | 3 | met |
 | Snoop latency | at most 5 | 4 | met |
-| Coverage | 90% of lines and branches | 100% of lines, 100% of branches (CI on 87d58aa; run 012's sign-off had not reported) | met |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (CI on 87d58aa; run 012's sign-off had not reported) | met |
+| Coverage | 90% of lines and branches | 100% of lines (800), 100% of branches (357) | met |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | met |
 
 The throughput and latency rows come from the bench's workload run, in the sign-off of run 012 and in CI. The first
 size estimate assumed 40 entries and about 120 bits each; a tracker entry costs about 1,200 cells and the part that
@@ -74,11 +80,16 @@ synthesis keeps the same 10,203 flip-flops, but ABC's mapping moved with the cha
 and 012 against 67,236 in run 010. The outline stays fixed: `FROZEN_CORE_SIZE` in the floorplan settings holds the
 core of run 005, 143.424 by 200.880 um. A later RTL change needs a reason from a report, a review or a failing test.
 
+## Release 1.0
+
+The release run, `signoff run signoff/knapweed_ha.toml --release -j 8 -D database=6_final.odb` at 54a8bca on run
+012's build folder, compares the run's figures with `runs/signoff.csv` (within 2%). It started at 08:17 and had not
+ended when this was written, so release 1.0 is not yet made.
+
 ## What is open
 
 Each miss stands in `signoff/pending` with its figure.
 
-- Run 012's whole sign-off was stopped before its end (see above). It is to be run again on run 012's build folder, and its verdict and the `runs/signoff.csv` that it writes committed. `runs/signoff.csv` still holds run 010's figures.
 - Layer RC set: 66.6% of nets within 10% on run 012 against 90%. One value per layer cannot follow the share of
   coupling in a net's capacitance. The kit's values (41.3%), a fit to the least absolute error (committed) and a
   search for the largest share within 10% (67.6% on run 010, not committed) all stop well short.
@@ -86,11 +97,11 @@ Each miss stands in `signoff/pending` with its figure.
   91.0%). The excess at placement spreads over more than 100 ps on this run, so no single margin reaches 90% (the
   best, 68 ps, gives 89.0%). The likely cause is the batched clock balance, which pads early branches by 20 to 54 ps
   after placement's ideal clocks. The tree and global route meet the target.
-- Release 1.0 is not made: `signoff run --release` compares a run with `runs/signoff.csv`, which holds run 012's
-  figures only from this commit on, and its whole run takes over an hour. It is to be run after a whole run of run 012's database has given SIGNOFF PASS.
-- Run 012 was not `make signoff` alone: its sign-off was started again at 3761d13 after the first start failed the
-  `rebuilt` check on run 011's views and on two view writers whose order changes by session (see the run record). A
-  clean checkout of 3761d13 or later should give the same views, which was not yet tried.
+- Run 012 was not `make signoff` alone: its sign-off ran at 02a46a4, after the first start failed the `rebuilt`
+  check on run 011's views and on two view writers whose order changes by session, and a second start was stopped by
+  the end of a session (see the run record). The own checks after that sign-off counted the passing verdict as a
+  failed step, because `scripts/signoff.sh` read the verdict line whole; 54a8bca fixes that, and no `make signoff`
+  has run with the fix.
 
 Known weaknesses:
 - Insertion passes by 3.8 ps only. The balance pads early branches up to the latest register, so insertion is set by
