@@ -212,7 +212,7 @@ group that had reported passed. It was run again on the same build folder, at 02
 are records and the clock tree stage's input list (the picture script ``clock_gates_image.tcl`` no longer counts as
 a tree input; every stamp read its inputs as unchanged, and no stage ran). ``SIGNOFF_RECORD=1 make signoff-checks``
 built the views a third time and ran ``signoff run signoff/knapweed_ha.toml -j 8 -D database=6_final.odb --record``
-from 05:21 to 08:05 (9,831 s)::
+from 05:24 to 08:08 (9,831 s)::
 
     PASS  lock         2 of 2 items passed
     PASS  rebuilt      5 of 5 items passed

@@ -83,7 +83,7 @@ core of run 005, 143.424 by 200.880 um. A later RTL change needs a reason from a
 ## Release 1.0
 
 The release run, `signoff run signoff/knapweed_ha.toml --release -j 8 -D database=6_final.odb` at 54a8bca on run
-012's build folder, compares the run's figures with `runs/signoff.csv` (within 2%). It started at 08:17 and had not
+012's build folder, compares the run's figures with `runs/signoff.csv` (within 2%). It started at 08:12 and had not
 ended when this was written, so release 1.0 is not yet made.
 
 ## What is open
