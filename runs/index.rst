@@ -131,5 +131,16 @@ the standard-cell area in um2. A dash means that the stage was not reached.
      - 0
      - 0 judged (258 rules on 63 of 315 windows)
      - 10,906
+   * - 013 release 1.0
+     - run 012's block; release run at 54a8bca in run 012's build folder; a clean checkout of 0d02696 rebuilt to the
+       detailed route
+     - release run (no verdict when recorded); the rebuild equal to run 012 through the tree byte for byte and through
+       the detailed route's first two passes, then stopped by the out-of-memory killer
+     - as run 012
+     - 0
+     - as run 012
+     - 0
+     - as run 012
+     - 10,906
 
 Each run has a record of its own in this folder, titled with the run's number and name.
