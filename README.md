@@ -84,7 +84,14 @@ core of run 005, 143.424 by 200.880 um. A later RTL change needs a reason from a
 
 The release run, `signoff run signoff/knapweed_ha.toml --release -j 8 -D database=6_final.odb` at 54a8bca on run
 012's build folder, compares the run's figures with `runs/signoff.csv` (within 2%). It started at 08:12 and had not
-ended when this was written, so release 1.0 is not yet made.
+ended when this was written, so release 1.0 is not yet made; the groups that had reported all passed (run record
+"013 Release 1.0").
+
+A clean clone of 0d02696 rebuilt the block from an empty build folder beside it: synthesis (but for the checkout's
+path in source attributes), floorplan, placement and the clock tree came out equal to run 012's byte for byte, and
+global route and the detailed route's first two passes gave the same reports, before the out-of-memory killer
+stopped its detailed route. Its views were not built, so a clean checkout's views are not yet shown to equal the
+committed ones.
 
 ## What is open
 
@@ -97,6 +104,7 @@ Each miss stands in `signoff/pending` with its figure.
   91.0%). The excess at placement spreads over more than 100 ps on this run, so no single margin reaches 90% (the
   best, 68 ps, gives 89.0%). The likely cause is the batched clock balance, which pads early branches by 20 to 54 ps
   after placement's ideal clocks. The tree and global route meet the target.
+- A clean checkout's hand-off views have not been built and compared with the committed ones (see Release 1.0).
 - Run 012 was not `make signoff` alone: its sign-off ran at 02a46a4, after the first start failed the `rebuilt`
   check on run 011's views and on two view writers whose order changes by session, and a second start was stopped by
   the end of a session (see the run record). The own checks after that sign-off counted the passing verdict as a
