@@ -15,10 +15,12 @@ which run 012's sign-off wrote (1c4470d). Between 02a46a4 and 54a8bca no flow st
 the commits add the own checks' bad-input cases, move the clock check's judgement into ``scripts/check_clock.py``,
 fix the sign-off script's reading of the verdict line and commit records.
 
-The run had not ended when this record was written. By 09:53 these groups had passed, with none failed::
+It ended at 11:35 (12,167 s) with SIGNOFF PASS, 30 checks passed and none open::
 
+    N/A   frozen       the configuration freezes nothing
     PASS  lock         2 of 2 items passed
     PASS  rebuilt      5 of 5 items passed
+    N/A   antenna      the kit has no antenna rules
     PASS  placement    4 of 4 items passed
     PASS  size         2 of 2 items passed
     PASS  design       14 of 14 items passed
@@ -31,6 +33,29 @@ The run had not ended when this record was written. By 09:53 these groups had pa
     PASS  parasitics   3 of 3 items passed
     PASS  slack        36 of 36 items passed
     PASS  corners      11 of 11 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  power        4 of 4 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  sdc          21 of 21 items passed
+    PASS  rtl          6 of 6 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS knapweed_ha: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The record check found all 19 of the run's main figures within 2% of ``runs/signoff.csv``. The long steps were as in
+run 012's sign-off, the RTL check last (12,167 s). The run was slower than run 012's sign-off (9,831 s) because the
+clean checkout's rebuild below ran beside it. 54a8bca is release 1.0.
 
 Rebuild from a clean checkout
 -----------------------------
@@ -90,5 +115,4 @@ What failed or went unchecked
 
 - The layer RC set's correlation and the placement stage margin miss their targets and stay in ``signoff/pending``.
 - The clean checkout's rebuild stopped in the detailed route; its views were not built or compared.
-- The release run had no verdict when this record was written, so release 1.0 is not yet made.
 - ``make signoff`` has not run with the corrected reading of the verdict line (54a8bca).

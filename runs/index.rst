@@ -134,7 +134,7 @@ the standard-cell area in um2. A dash means that the stage was not reached.
    * - 013 release 1.0
      - run 012's block; release run at 54a8bca in run 012's build folder; a clean checkout of 0d02696 rebuilt to the
        detailed route
-     - release run (no verdict when recorded); the rebuild equal to run 012 through the tree byte for byte and through
+     - release run: SIGNOFF PASS, 30 passed, record 19 of 19; the rebuild equal to run 012 through the tree byte for byte and through
        the detailed route's first two passes, then stopped by the out-of-memory killer
      - as run 012
      - 0

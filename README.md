@@ -14,11 +14,10 @@ side in two rows of two facing pairs, the data macros in the south.
 
 The block is signed off. Run 012 built it from a clean clone of e914e81 to GDS in one make call, and the whole
 sign-off on that build (`signoff run signoff/knapweed_ha.toml --record`, at 02a46a4) gave **SIGNOFF PASS** in both
-modes, 29 checks passed and none open. Its figures are in `runs/signoff.csv`. The clock targets pass on the final
+modes, 29 checks passed and none open, and the release run at 54a8bca (release 1.0) passed too. Its figures are in `runs/signoff.csv`. The clock targets pass on the final
 SPEF (insertion 346.2 ps against 350, skew 72.4 ps against 80). Two of the specification's measured results miss
 their targets and are listed in `signoff/pending`: the layer RC set's correlation (66.6% against 90%) and the stage
-margin after placement (77.5% against 90%). The release run (`signoff run --release`) of release 1.0 is recorded
-under "Release 1.0" below.
+margin after placement (77.5% against 90%). Release 1.0 is recorded under "Release 1.0" below.
 
 ## Targets and results
 
@@ -82,10 +81,11 @@ core of run 005, 143.424 by 200.880 um. A later RTL change needs a reason from a
 
 ## Release 1.0
 
-The release run, `signoff run signoff/knapweed_ha.toml --release -j 8 -D database=6_final.odb` at 54a8bca on run
-012's build folder, compares the run's figures with `runs/signoff.csv` (within 2%). It started at 08:12 and had not
-ended when this was written, so release 1.0 is not yet made; the groups that had reported all passed (run record
-"013 Release 1.0").
+Release 1.0 is commit 54a8bca. Its release run, `signoff run signoff/knapweed_ha.toml --release -j 8 -D
+database=6_final.odb` on run 012's build folder, gave **SIGNOFF PASS** (30 passed, none open) from 08:12 to 11:35,
+and its record check found all 19 main figures within 2% of `runs/signoff.csv`, which run 012's sign-off wrote (run
+record "013 Release 1.0"). The own rows in `signoff/pending` (layer RC set, placement stage margin) are the
+project's own targets, which the sign-off does not judge; both stay open.
 
 A clean clone of 0d02696 rebuilt the block from an empty build folder beside it: synthesis (but for the checkout's
 path in source attributes), floorplan, placement and the clock tree came out equal to run 012's byte for byte, and
