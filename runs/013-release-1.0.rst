@@ -82,7 +82,9 @@ router's third pass, while the release run's timing checks were loaded. Up to th
      - equal violation counts (32,955 and 6,036), wire length (757,873 and 755,450 um) and vias (979,520 and
        961,660)
 
-The repair, the views and their comparison with the committed views did not run, so this rebuild does not show that
+A second start from the global route at 09:54, in the same build folder, was again beside the release run and
+reached only the detailed route's third pass by 11:36, when it was stopped to free the machine; it wrote no
+database. The repair, the views and their comparison with the committed views did not run, so this rebuild does not show that
 a clean checkout's views equal the committed ones. It stays open.
 
 Measured results on the release database
