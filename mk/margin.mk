@@ -15,7 +15,7 @@ stage-margin:
 	$(PYTHON_EXE) scripts/stage_margin.py --margins $(MARGIN_FILE) --run "make at $$(git rev-parse --short HEAD)" \
 	  $(REPORTS) --out build/signoff/stage_margin.csv
 
-margin-cases: margin-good-case margin-miss-case margin-input-cases
+margin-cases: margin-good-case margin-miss-case margin-input-cases margin-paths-cases
 	@echo "margin cases: pass"
 
 # Pass on tables that meet the target
@@ -62,3 +62,34 @@ define expect_failure
   if [ $$status -ne 1 ]; then echo "margin cases: FAIL, status $$status instead of 1"; exit 1; fi; \
   grep -qF -- "$(1)" $(MARGIN_WORK)/last.log || { echo "margin cases: FAIL, no line with '$(1)'"; exit 1; }
 endef
+
+# The stage margin table's worst endpoints split by where their worst path starts (a register or an input port), on
+# a routed build: the worst paths at the final check at SS (flow/lib/margin_paths.tcl), then the share within the
+# window by class and stage (scripts/margin_paths.py)
+MARGIN_PATHS_COUNT = 200
+
+.PHONY: margin-paths margin-paths-cases
+margin-paths: $(RESULTS)/6_final.gds
+	$(ORFS) run RESULTS_ODB=$(FINAL_DB) SDC_FILE=$(FUNC_SDC) SPEF_FILE=$(FINAL_SPEF) CORNERS=slow \
+	  MARGIN_PATHS_COUNT=$(MARGIN_PATHS_COUNT) RUN_SCRIPT=$(CURDIR)/flow/lib/margin_paths.tcl \
+	  RUN_LOG_NAME_STEM=margin_paths
+	@grep -q "^margin paths: $(MARGIN_PATHS_COUNT) paths written" $(LOGS)/margin_paths.log
+	$(PYTHON_EXE) scripts/margin_paths.py --margins $(MARGIN_FILE) --reports $(REPORTS) \
+	  --paths $(REPORTS)/6_final_worst_paths.tsv --count $(MARGIN_PATHS_COUNT) \
+	  --run "make at $$(git rev-parse --short HEAD)" --out build/signoff/margin_paths.csv
+
+# The breakdown on the good case, and on paths that cannot be read whole
+MARGIN_PATHS = $(PYTHON_EXE) scripts/margin_paths.py --count 10 --out $(MARGIN_WORK)/paths.csv \
+  --margins $(MARGIN_GOOD)/stage_margins.csv --reports $(MARGIN_GOOD) --run case
+margin-paths-cases:
+	@mkdir -p $(MARGIN_WORK)
+	$(MARGIN_PATHS) --paths $(MARGIN_GOOD)/6_final_worst_paths.tsv
+	@sed 's/\t288\.7\t/\tlate\t/' $(MARGIN_GOOD)/6_final_worst_paths.tsv > $(MARGIN_WORK)/paths_unparsed.tsv
+	$(call expect_failure,paths_unparsed.tsv:4 is not an endpoint,$(MARGIN_PATHS) \
+	  --paths $(MARGIN_WORK)/paths_unparsed.tsv)
+	@sed '/^head_data\[274\]/d' $(MARGIN_GOOD)/6_final_worst_paths.tsv > $(MARGIN_WORK)/paths_dropped.tsv
+	$(call expect_failure,lacks 1 of the worst 10,$(MARGIN_PATHS) --paths $(MARGIN_WORK)/paths_dropped.tsv)
+	@sed 's/\t281\.0\t/\t\t/' $(MARGIN_GOOD)/6_final_worst_paths.tsv > $(MARGIN_WORK)/paths_nolaunch.tsv
+	$(call expect_failure,paths_nolaunch.tsv:6 is not an endpoint,$(MARGIN_PATHS) \
+	  --paths $(MARGIN_WORK)/paths_nolaunch.tsv)
+	@echo "margin paths cases: pass"
