@@ -192,7 +192,9 @@ The generator's own checks take under a second and need no database::
 A good case (``tests/cases/margin_good``) must pass. A case in which the tree stage predicts 8 of 10 endpoints
 (``tests/cases/margin_miss``) must fail with that miss, and copies of the good case with a dropped endpoint, an
 unreadable slack, a missing report, a margins file without global route, and too few endpoints at sign-off must each
-fail with their own message.
+fail with their own message. The split by path class must pass on the good case's worst paths
+(``6_final_worst_paths.tsv``) and fail on copies with an unreadable arrival, a missing launch arrival and a dropped
+endpoint.
 
 Run 011
 ~~~~~~~
@@ -255,9 +257,64 @@ endpoint tables and its final check (``runs/012-stage-margins.csv``):
 The tree and global route meet the target, and placement misses it. The worst 200 endpoints at sign-off lie from
 10.6 to 40.9 ps, and their excess at placement spreads from 20.2 to 127.7 ps, with one at 206.5 ps. That spread is
 wider than the 80 ps window, so no single margin serves: on this run the best one (68 ps) would give 89.0%. The
-placement stage times ideal clocks, and the batched balance now pads the early branches of the tree by 20 to 54 ps,
-so the capture clock of each endpoint moves by a different amount after placement. That is the likely cause, but it
-was not read endpoint by endpoint. The miss is listed.
+miss is listed.
+
+By path class
+~~~~~~~~~~~~~
+
+``make margin-paths`` on a routed build splits the worst 200 endpoints by where their worst path at the final check
+starts: a register, or an input port by name. ``flow/lib/margin_paths.tcl`` writes each endpoint's start point and
+the clock arrivals of its launching and capturing registers at SS (the late arrival of the rising edge; a path from
+an input port launches at the register that the SDC's port budgets count from), and ``scripts/margin_paths.py``
+gives each class's share within 40 ps at each stage, its median miss, the mean clock skew of its paths at the final
+check (capture less launch) and the correlation between the miss and that skew. Before the tree the skew is zero.
+On run 012 (``runs/012-margin-paths.csv``, written by the generator of fa11cb6 on run 012's build folder, after the
+release run):
+
+.. list-table:: Run 012 by path class, within 40 ps at each stage
+   :header-rows: 1
+
+   * - Start of the path
+     - Endpoints
+     - Mean skew at the final check
+     - After placement (median miss)
+     - After the tree
+     - Global route
+   * - a register
+     - 124
+     - -8.2 ps
+     - 117 (94.4%, +23.4 ps)
+     - 121 (97.6%)
+     - 122 (98.4%)
+   * - ``mesh_rsp_ready``
+     - 44
+     - -24.4 ps
+     - 30 (68.2%, +1.9 ps)
+     - 44 (100%)
+     - 44 (100%)
+   * - ``sock1_dat_valid``
+     - 24
+     - -32.8 ps
+     - 0 (0.0%, +67.7 ps)
+     - 23 (95.8%)
+     - 12 (50.0%)
+   * - ``mem_wdat_ready``
+     - 8
+     - -34.1 ps
+     - 8 (100%, +16.2 ps)
+     - 8 (100%)
+     - 8 (100%)
+
+The register paths meet the target at placement, and their miss there does not follow their clock skew (correlation
+-0.16). The earlier reading of this run, that the balance's padding of early branches caused the miss, therefore does
+not hold. The misses lie on paths from three input ports, 76 of the 200 endpoints, whose capturing registers are
+clocked 24 to 34 ps before the register that the port budgets count from, and above all on the 24 paths from
+``sock1_dat_valid``: at placement none of them is predicted within 40 ps. ``report_checks`` from that port on run
+012's placed and routed databases (one path each, read by hand and not committed) shows one buffer that drives the
+valid to 85 loads after placement and to 96 after routing, and the wire from it to the far load takes 21 ps at
+placement and 74 ps routed. Placement sees neither the early capture clock nor that wire, and a single margin cannot
+add them to 76 endpoints without spoiling the other 124. A fix at the cause would split that fan-out, or place its
+loads nearer the socket's pins, before the placement stage's repair; it needs a new run and has not been tried.
 
 Margins in repair
 -----------------

@@ -102,8 +102,12 @@ Each miss stands in `signoff/pending` with its figure.
   search for the largest share within 10% (67.6% on run 010, not committed) all stop well short.
 - Stage margin after placement: 77.5% of the worst 200 endpoints within 40 ps on run 012 against 90% (run 011:
   91.0%). The excess at placement spreads over more than 100 ps on this run, so no single margin reaches 90% (the
-  best, 68 ps, gives 89.0%). The likely cause is the batched clock balance, which pads early branches by 20 to 54 ps
-  after placement's ideal clocks. The tree and global route meet the target.
+  best, 68 ps, gives 89.0%). Split by where each path starts (`make margin-paths`, `runs/012-margin-paths.csv`), the
+  124 register paths meet the target at placement (94.4%), and the misses lie on the paths from three input ports,
+  above all the 24 from `sock1_dat_valid` (none within 40 ps; median miss +67.7 ps), whose capturing registers are
+  clocked 33 ps before the port budgets' reference register and whose fan-out buffer's routed wire placement does not
+  see. The clock balance, which an earlier reading blamed, does not explain it (correlation of miss and skew -0.16 on
+  the register paths). The tree and global route meet the target.
 - A clean checkout's hand-off views have not been built and compared with the committed ones (see Release 1.0).
 - Run 012 was not `make signoff` alone: its sign-off ran at 02a46a4, after the first start failed the `rebuilt`
   check on run 011's views and on two view writers whose order changes by session, and a second start was stopped by
@@ -193,6 +197,7 @@ cores; the mutant check took most of it.
 | `make handoff` | GDS, netlist, SPEF, the constraints of both modes, LEF abstract and one Liberty view a corner, in build/handoff. Each corner's view is written in a session of its own (`handoff_view.tcl`) from the block's SDC without its driving cells and output loads, which `write_timing_model` would fold into every arc. `make handoff-views` copies the LEF, Liberty and SDC views into `views/` to be committed |
 | `make layer-rc`, `make layer-rc-fit` | measures the layer RC set on a routed database against OpenRCX (`ROUTED_DB=`), and fits a new set from the last measurement |
 | `make stage-margin` | the stage margin table of a run's reports against the committed margins |
+| `make margin-paths` | on a routed build, the stage margin table's worst endpoints split by where their worst path starts (a register or an input port), with each class's clock skew at the final check |
 | `make own-cases` | the bad-input cases of the Liberty order, clock and floorplan checks (`liberty-cases`, `clock-cases`, `floorplan-cases`) |
 | `make formal` | the proof that the surviving hint bit mutant cannot be seen at a tracker entry's outputs |
 | `make layout-picture`, `make routed-picture`, `make unit-picture`, `make clock-picture` | the pictures in doc/ from the placed, clock tree or routed database; the unit picture colours the main units (`UNIT_DB=`), the clock picture each clock gate's registers by their spread (`CLOCK_PICTURE_DB=`) |
