@@ -2162,6 +2162,92 @@ module knapweed_ha_tb;
     check_counters("after the sweep");
   endtask
 
+  // Each test runs in an initial block of its own, which the main sequence starts by run_go and waits for by
+  // run_done, both within one time step. Verilator then compiles each test, with the tasks that it calls, into a
+  // function of its own: one process for every test made a single function of some 128,000 lines of C++, which took
+  // half an hour to compile. A test now runs after the other processes of the time step in which it starts, and draws
+  // its random numbers in its own process, so a seed gives other stimulus than it did with one process.
+  string run_test = "";
+  event run_go;
+  event run_done;
+  initial forever begin : run_workload
+    @(run_go);
+    if (run_test == "workload") begin
+      test_workload();
+      -> run_done;
+    end
+  end
+  initial forever begin : run_burst
+    @(run_go);
+    if (run_test == "burst") begin
+      test_burst();
+      -> run_done;
+    end
+  end
+  initial forever begin : run_latency
+    @(run_go);
+    if (run_test == "latency") begin
+      test_latency();
+      -> run_done;
+    end
+  end
+  initial forever begin : run_races
+    @(run_go);
+    if (run_test == "races") begin
+      test_races();
+      -> run_done;
+    end
+  end
+  initial forever begin : run_hint_slots
+    @(run_go);
+    if (run_test == "hint_slots") begin
+      test_hint_slots();
+      -> run_done;
+    end
+  end
+  initial forever begin : run_errors
+    @(run_go);
+    if (run_test == "errors") begin
+      test_errors();
+      -> run_done;
+    end
+  end
+  initial forever begin : run_backpressure
+    @(run_go);
+    if (run_test == "backpressure") begin
+      test_backpressure();
+      -> run_done;
+    end
+  end
+  initial forever begin : run_apb
+    @(run_go);
+    if (run_test == "apb") begin
+      test_apb();
+      -> run_done;
+    end
+  end
+  initial forever begin : run_resets
+    @(run_go);
+    if (run_test == "resets") begin
+      test_resets();
+      -> run_done;
+    end
+  end
+  initial forever begin : run_reset_start
+    @(run_go);
+    if (run_test == "reset_start") begin
+      test_reset_start();
+      -> run_done;
+    end
+  end
+  initial forever begin : run_reset_sweep
+    @(run_go);
+    if (run_test == "reset_sweep") begin
+      test_reset_sweep();
+      -> run_done;
+    end
+  end
+
   // Main sequence
   initial begin
     m = new();
@@ -2244,21 +2330,14 @@ module knapweed_ha_tb;
       core_checked = 1;
     end
 
-    foreach (tests[i])
-      case (tests[i])
-        "workload": test_workload();
-        "burst": test_burst();
-        "latency": test_latency();
-        "races": test_races();
-        "hint_slots": test_hint_slots();
-        "errors": test_errors();
-        "backpressure": test_backpressure();
-        "apb": test_apb();
-        "resets": test_resets();
-        "reset_start": test_reset_start();
-        "reset_sweep": test_reset_sweep();
-        default: finish_fail({"unknown test ", tests[i]});
-      endcase
+    // Run the tests one after another, each in its own process below
+    foreach (tests[i]) begin
+      if (!(tests[i] inside {"workload", "burst", "latency", "races", "hint_slots", "errors", "backpressure", "apb", "resets", "reset_start", "reset_sweep"}))
+        finish_fail({"unknown test ", tests[i]});
+      run_test = tests[i];
+      -> run_go;
+      @(run_done);
+    end
     finish_test();
   end
 
