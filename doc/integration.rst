@@ -243,7 +243,10 @@ functional mode were these (the sign-off's ``timing/func/*/sta.tsv``):
 
 The block's worst setup path (+11.5 ps at SS) lies between two of its registers. The scan inputs' hold at FF is
 the least margin on any port: it counts from a minimum input delay of 0 ps after the mean clock arrival, so the
-chip's scan inputs must not change earlier than that.
+chip's scan inputs must not change earlier than that. Inside the block the least hold slack at FF is +7.5 ps, on the
+path from ``head_data[547]`` (run 012, the sign-off's ``timing/func/FF/hold.rpt``). The block keeps no further hold
+margin for timing at the chip: if the chip times the block flat, with its own extraction and clock tree, hold inside
+the block can read a few ps worse than the block's own sign-off, and the chip must repair or check it there.
 
 Resets
 ------

@@ -116,6 +116,9 @@ Each miss stands in `signoff/pending` with its figure.
   has run with the fix.
 
 Known weaknesses:
+- Hold at FF has little room: +2.2 ps on the scan inputs (a minimum input delay of 0 ps) and +7.5 ps inside the
+  block (run 012). The block keeps no margin for a chip that times it flat, where hold inside a block can read a
+  few ps worse (see "Knapweed-HA integration", Port budgets).
 - Insertion passes by 3.8 ps only. The balance pads early branches up to the latest register, so insertion is set by
   the latest register of the unpadded tree, and global route read it 28 ps late (374.4 ps) before extraction.
 - One mutant survives the mutant check: bit 1 of a tracker entry's `hint_bits` held at 1 on the hold path of the
