@@ -182,8 +182,10 @@ the floorplan and scan check (`make check-floorplan`); and the bad-input cases o
 clock insertion and skew check and the floorplan check (`make own-cases`: a shuffled, an unclosed and an unreadable
 Liberty file, arrivals written by hand with a late register, an unreadable line and a missing macro pin, and copies
 of the placed block with a hint macro turned and the clock pin moved). It prints `N passed, N failed` at the end. On a clean clone
-of 87d58aa with an empty HOME it gave 11 passed, 0 failed in 66 minutes, with a flow run beside it on the same
-cores; the mutant check took most of it.
+of 24a1097 with an empty HOME, at the lowest priority beside a detailed route of eight threads, it gave 12 passed,
+0 failed in 23 minutes (1,404 s); the flow through placement took most of it (1,303 s), and the sign-off's
+function checks ended after 490 s. Before 24a1097 the testbench compiled into one C++ function of 128,000 lines,
+which took half an hour, and CI took 72 minutes.
 
 | Target | What it does |
 |---|---|
