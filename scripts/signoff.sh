@@ -48,7 +48,14 @@ done
 
 # The sign-off compares the committed views with the ones built here
 step handoff make handoff
-step signoff signoff_whole
+
+# The whole sign-off runs in the background while the own checks run, since neither writes what the other reads; its
+# longest group takes most of three hours
+echo "signoff: start signoff in the background"
+signoff_start=$SECONDS
+signoff_whole > "$out.summary" 2>&1 &
+signoff_job=$!
+
 step fourstate make fourstate
 step scan-shift make scan-shift NETLIST="$results/6_final.v"
 step final-check make final-check
@@ -59,6 +66,18 @@ step placed-check make ci-check
 step stage-slack python3 scripts/stage_slack.py --reports "$(dirname "$results" | sed 's|/results/|/reports/|')/base" \
     --run "make signoff at $(git rev-parse --short HEAD)" --out build/signoff/stage_slack.csv
 step stage-margin make stage-margin
+
+echo "signoff: wait for the whole sign-off"
+if wait "$signoff_job"; then
+    cat "$out.summary"
+    passed=$((passed + 1))
+    echo "signoff: pass signoff ($((SECONDS - signoff_start)) s)"
+else
+    cat "$out.summary"
+    failed=$((failed + 1))
+    failures+=("signoff")
+    echo "signoff: FAIL signoff ($((SECONDS - signoff_start)) s)"
+fi
 
 echo "signoff: failed steps: ${failures[*]:-none}"
 echo "signoff: $passed passed, $failed failed"
