@@ -214,7 +214,7 @@ setting would become a stage input like `NUM_CORES`, and a later make call witho
 final netlist, the four-state simulation, clock insertion and skew with the macro clock pins at SS on the extracted
 routed block (`make final-check`: the flow writes every such pin's arrival, `scripts/check_clock.py` judges them, and the flow also holds the SLVT share), and the floorplan and scan targets on the routed
 block, then the placed block's gate, the stage slack table and the stage margin table. It builds the hand-off views
-before the sign-off.
+before the sign-off, and runs the own checks while the sign-off runs in the background.
 
 Build results go to `build/`, which can be a link to a cache folder. Nothing under it is committed.
 
