@@ -52,6 +52,7 @@ step handoff make handoff
 # The whole sign-off runs in the background while the own checks run, since neither writes what the other reads; its
 # longest group takes most of three hours
 echo "signoff: start signoff in the background"
+mkdir -p "$(dirname "$out")"
 signoff_start=$SECONDS
 signoff_whole > "$out.summary" 2>&1 &
 signoff_job=$!
