@@ -1,0 +1,110 @@
+014 Clean checkout to sign-off
+==============================
+
+This run rebuilds release 1.0's block from a clean checkout, builds its hand-off views, and runs the whole sign-off
+and the own checks on it, as ``make signoff`` does. It closes what run 013 left open: that a clean checkout's views
+equal the committed ones, and that ``make signoff-checks`` runs whole with the corrected reading of the verdict line.
+
+How it ran
+----------
+
+A clean clone of 0d02696 with an empty build folder ran ``make final`` on 2026-12-26 from 06:25 (run 013). Its
+detailed route was stopped twice, by the out-of-memory killer at 08:52 and by hand at 11:36, and no detailed route
+database was written. From 12:49 the same checkout, fast-forwarded to 905023a, ran ``make final`` again. Every stage
+up to global route was kept, because its inputs' content had not changed (the commits between them change records,
+the README and ``scripts/signoff.sh``), and the flow went on from the detailed route. The checkout was then
+fast-forwarded to ac3f1e3 while the route ran: those commits change the testbench's process structure, add the
+stage margin split by path class and run the own checks beside the sign-off, and none of them is an input of a flow
+stage. ``SIGNOFF_RECORD=1 make signoff-checks`` then ran at ac3f1e3.
+
+This is ``make signoff`` without its first step, ``make clean-flow``, which would only have emptied a build folder
+that began empty; the checkout moved between the starts, as above.
+
+Flow against run 012
+--------------------
+
+The build reproduces run 012's block:
+
+.. list-table:: Clean checkout against run 012
+   :header-rows: 1
+
+   * - Stage
+     - Comparison
+   * - Synthesis (``1_2_yosys.v``)
+     - equal but for the checkout's path in the source attributes (run 013)
+   * - Floorplan, placement, clock tree
+     - databases equal byte for byte (run 013)
+   * - Global route (``5_1_grt.odb``)
+     - the database files differ in the order of some internal lists; every instance's master, location and
+       orientation, every net's name, type, pins and routing guides are equal (a dump of both through OpenROAD's
+       Python interface, compared as text)
+   * - Detailed route (``5_2_drt.odb``)
+     - the same violation count after every pass (32,955, 6,036, 4,580, 191, 1, 0); the DEF written from both
+       databases is equal byte for byte
+   * - Repair (``5_2_eco.log``) and repair route
+     - the same repair log but for times and paths; 4,774 pin access nets listed, as in run 012; the repair route's
+       violation counts after every pass equal run 012's (27,144 to 0)
+   * - Finished block
+     - the final netlist (``6_final.v``) equal; the SPEF equal but for its date line; the final check's endpoint
+       slack report equal at all 22,183 endpoints; every clock pin's arrival equal (the file now prints four
+       decimals where run 012's printed two)
+   * - Stage slack
+     - the placement, tree and global route endpoint slack reports equal at all 32,459 endpoints
+
+The detailed route took 2 h 19 min and the repair route 1 h 11 min (15:15 to 16:26), at eight threads; the first was slower than in
+run 012 (1 h 41 min) because a testbench build and a CI run shared the machine at the lowest priority.
+
+Hand-off views
+--------------
+
+``make handoff`` wrote the LEF abstract, the Liberty views at SS and FF (each in a session of its own) and the SDC of
+both modes. All five are equal byte for byte to the committed views in ``views/``, and the sign-off's ``rebuilt``
+check passed 5 of 5 items.
+
+Own checks
+----------
+
+``scripts/signoff.sh`` now starts the whole sign-off in the background after the views and runs the own checks
+beside it. The first start, at 0aa5819, failed to start the sign-off: the background run wrote its summary into a
+folder that did not exist yet, and the stage slack table failed for the same reason. ac3f1e3 makes the folder first.
+The second start, at ac3f1e3 from 16:50:
+
+.. list-table:: Own checks
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Hand-off views
+     - pass (118 s)
+   * - Four-state simulation
+     - pass
+   * - Scan shift through all 16 chains of the final netlist
+     - pass
+   * - Clock insertion and skew with the macro clock pins at SS on the final SPEF (``make final-check``)
+     - pass: as run 012, insertion 346.2 ps against 350, skew 72.4 ps against 80
+   * - Floorplan and scan targets on the routed block
+     - pass
+   * - Placed block's gate
+     - pass
+   * - Stage slack table
+     - pass
+   * - Stage margin table
+     - fails, as listed: placement 77.5% (155 of 200), the tree 98.0%, global route 93.0%, the same as run 012
+
+By path class (``flow/lib/margin_paths.tcl`` and ``scripts/margin_paths.py``, the commands of ``make margin-paths``
+run by hand so as not to start a second make in the checkout during the sign-off; ``runs/014-margin-paths.csv``), the split is the same as run
+012's in every row: the 124 register paths 94.4% within 40 ps after placement, ``sock1_dat_valid`` 0 of 24.
+
+Sign-off
+--------
+
+``signoff run signoff/knapweed_ha.toml -j 8 -D database=6_final.odb --record`` started at 16:52 and was running when
+this record was written. At 16:58 the lock, rebuilt, placement, size, design, structure, grid, equivalence and LVS
+groups had passed.
+
+What failed or went unchecked
+-----------------------------
+
+- The stage margin after placement and the layer RC set miss their targets, as in run 012, and stay listed.
+- The first start of the own checks at 0aa5819 failed, as described above.
+- The release run was not repeated on this build.

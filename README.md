@@ -87,11 +87,12 @@ and its record check found all 19 main figures within 2% of `runs/signoff.csv`, 
 record "013 Release 1.0"). The own rows in `signoff/pending` (layer RC set, placement stage margin) are the
 project's own targets, which the sign-off does not judge; both stay open.
 
-A clean clone of 0d02696 rebuilt the block from an empty build folder beside it: synthesis (but for the checkout's
-path in source attributes), floorplan, placement and the clock tree came out equal to run 012's byte for byte, and
-global route and the detailed route's first two passes gave the same reports, before the out-of-memory killer
-stopped its detailed route. Its views were not built, so a clean checkout's views are not yet shown to equal the
-committed ones.
+Run 014 rebuilt the block from a clean checkout with an empty build folder (run record "014 Clean checkout to
+sign-off"). Synthesis (but for the checkout's path in source attributes), floorplan, placement and the clock tree came
+out equal to run 012's byte for byte; global route holds the same instances, placement and routing guides; the
+detailed route's DEF is equal byte for byte; the final netlist, the SPEF (but for its date) and the final check's
+slack at every endpoint are equal; and `make handoff` wrote a LEF, two Liberty views and two SDC files equal byte for
+byte to the committed ones in `views/`, which the sign-off's `rebuilt` check confirmed (5 of 5).
 
 ## What is open
 
@@ -108,12 +109,11 @@ Each miss stands in `signoff/pending` with its figure.
   clocked 33 ps before the port budgets' reference register and whose fan-out buffer's routed wire placement does not
   see. The clock balance, which an earlier reading blamed, does not explain it (correlation of miss and skew -0.16 on
   the register paths). The tree and global route meet the target.
-- A clean checkout's hand-off views have not been built and compared with the committed ones (see Release 1.0).
 - Run 012 was not `make signoff` alone: its sign-off ran at 02a46a4, after the first start failed the `rebuilt`
   check on run 011's views and on two view writers whose order changes by session, and a second start was stopped by
-  the end of a session (see the run record). The own checks after that sign-off counted the passing verdict as a
-  failed step, because `scripts/signoff.sh` read the verdict line whole; 54a8bca fixes that, and no `make signoff`
-  has run with the fix.
+  the end of a session. Run 014 rebuilt the same block from a clean checkout, and its views equal the committed ones
+  byte for byte; its whole sign-off (`SIGNOFF_RECORD=1 make signoff-checks` at ac3f1e3) was running when this was
+  written (run record "014 Clean checkout to sign-off").
 
 Known weaknesses:
 - Hold at FF has little room: +2.2 ps on the scan inputs (a minimum input delay of 0 ps) and +7.5 ps inside the
