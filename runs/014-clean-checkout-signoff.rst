@@ -67,7 +67,7 @@ Own checks
 ``scripts/signoff.sh`` now starts the whole sign-off in the background after the views and runs the own checks
 beside it. The first start, at 0aa5819, failed to start the sign-off: the background run wrote its summary into a
 folder that did not exist yet, and the stage slack table failed for the same reason. ac3f1e3 makes the folder first.
-The second start, at ac3f1e3 from 16:50:
+The second start, at ac3f1e3 from 16:48:
 
 .. list-table:: Own checks
    :header-rows: 1
@@ -98,7 +98,7 @@ run by hand so as not to start a second make in the checkout during the sign-off
 Sign-off
 --------
 
-``signoff run signoff/knapweed_ha.toml -j 8 -D database=6_final.odb --record`` started at 16:52 and was running when
+``signoff run signoff/knapweed_ha.toml -j 8 -D database=6_final.odb --record`` started at 16:50 and was running when
 this record was written. At 16:58 the lock, rebuilt, placement, size, design, structure, grid, equivalence and LVS
 groups had passed.
 
