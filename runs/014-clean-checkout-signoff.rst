@@ -4,6 +4,7 @@
 This run rebuilds release 1.0's block from a clean checkout, builds its hand-off views, and runs the whole sign-off
 and the own checks on it, as ``make signoff`` does. It closes what run 013 left open: that a clean checkout's views
 equal the committed ones, and that ``make signoff-checks`` runs whole with the corrected reading of the verdict line.
+The whole sign-off gave SIGNOFF PASS (29 passed), and the own checks passed but for the listed stage margin.
 
 How it ran
 ----------
@@ -98,13 +99,59 @@ run by hand so as not to start a second make in the checkout during the sign-off
 Sign-off
 --------
 
-``signoff run signoff/knapweed_ha.toml -j 8 -D database=6_final.odb --record`` started at 16:50 and was running when
-this record was written. At 16:58 the lock, rebuilt, placement, size, design, structure, grid, equivalence and LVS
-groups had passed.
+``signoff run signoff/knapweed_ha.toml -j 8 -D database=6_final.odb --record`` ran from 16:50 to 18:05 (4,461 s)
+and gave SIGNOFF PASS in both modes, 29 checks passed and none open::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed
+    PASS  rebuilt      5 of 5 items passed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed
+    PASS  size         2 of 2 items passed
+    PASS  design       14 of 14 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  crossings    5 of 5 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  sdc          21 of 21 items passed
+    PASS  rtl          6 of 6 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS knapweed_ha: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Its figures equal run 012's (setup +11.5 ps at SS, +170.7 ps at TT, +221.3 ps at FF; hold +25.0, +12.4 and +2.2 ps;
+IR drop 1.02% on VDD; 755,074 um of wire; coverage 100% of lines and branches; mutants 29 of 30 and 20 of 20) but
+for power, 61.22 mW against 61.20 mW, since the testbench's new process structure (24a1097) gives each seed other
+stimulus and so other switching activity. The run wrote ``runs/signoff.csv``, which is committed from it.
+
+The whole sign-off took 74 minutes against run 012's 164 minutes (9,831 s). The gate-level benches ended after
+1,300 s against 6,615 s, as the testbench no longer compiles into one C++ function of 128,000 lines, and the RTL check
+(the longest group, 4,454 s against 9,820 s) ran without a detailed route or a second sign-off beside it.
+
+``make signoff-checks`` ended with 8 steps passed and 1 failed, the stage margin table, which is listed.
 
 What failed or went unchecked
 -----------------------------
 
 - The stage margin after placement and the layer RC set miss their targets, as in run 012, and stay listed.
 - The first start of the own checks at 0aa5819 failed, as described above.
-- The release run was not repeated on this build.
+- A release run on this build is recorded below if it ended before this record was last written.

@@ -11,7 +11,7 @@ knapweed_ha,exceptions,16
 knapweed_ha,hold_slack_ns,0.002222
 knapweed_ha,max_delays_ns,11.25
 knapweed_ha,period_ns,1.25
-knapweed_ha,power_mw,61.2005
+knapweed_ha,power_mw,61.2224
 knapweed_ha,setup_slack_ns,0.011509
 knapweed_ha,synth_cells,68145
 knapweed_ha,timed_endpoints,44361

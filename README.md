@@ -92,7 +92,9 @@ sign-off"). Synthesis (but for the checkout's path in source attributes), floorp
 out equal to run 012's byte for byte; global route holds the same instances, placement and routing guides; the
 detailed route's DEF is equal byte for byte; the final netlist, the SPEF (but for its date) and the final check's
 slack at every endpoint are equal; and `make handoff` wrote a LEF, two Liberty views and two SDC files equal byte for
-byte to the committed ones in `views/`, which the sign-off's `rebuilt` check confirmed (5 of 5).
+byte to the committed ones in `views/`, which the sign-off's `rebuilt` check confirmed (5 of 5). Its whole sign-off,
+`SIGNOFF_RECORD=1 make signoff-checks` at ac3f1e3, gave **SIGNOFF PASS** with 29 checks passed and figures equal to
+run 012's but for power (61.22 mW, from the testbench's new stimulus), and wrote the committed `runs/signoff.csv`.
 
 ## What is open
 
@@ -111,9 +113,11 @@ Each miss stands in `signoff/pending` with its figure.
   the register paths). The tree and global route meet the target.
 - Run 012 was not `make signoff` alone: its sign-off ran at 02a46a4, after the first start failed the `rebuilt`
   check on run 011's views and on two view writers whose order changes by session, and a second start was stopped by
-  the end of a session. Run 014 rebuilt the same block from a clean checkout, and its views equal the committed ones
-  byte for byte; its whole sign-off (`SIGNOFF_RECORD=1 make signoff-checks` at ac3f1e3) was running when this was
-  written (run record "014 Clean checkout to sign-off").
+  the end of a session. Run 014 rebuilt the same block from a clean checkout, its views equal the committed ones
+  byte for byte, and `SIGNOFF_RECORD=1 make signoff-checks` at ac3f1e3 gave SIGNOFF PASS (29 passed) and 8 of 9 own
+  checks, the listed stage margin failing (run record "014 Clean checkout to sign-off"). That is `make signoff` but
+  for its first step, which empties the build folder: the folder began empty, but the checkout was moved forward
+  twice between starts, with no flow stage input changed.
 
 Known weaknesses:
 - Hold at FF has little room: +2.2 ps on the scan inputs (a minimum input delay of 0 ps) and +7.5 ps inside the
