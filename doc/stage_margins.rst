@@ -316,6 +316,9 @@ placement and 74 ps routed. Placement sees neither the early capture clock nor t
 add them to 76 endpoints without spoiling the other 124. A fix at the cause would split that fan-out, or place its
 loads nearer the socket's pins, before the placement stage's repair; it needs a new run and has not been tried.
 
+Run 014, the rebuild of the same block from a clean checkout, gives the same stage margin table and the same split
+in every row (``runs/014-margin-paths.csv``).
+
 Margins in repair
 -----------------
 

@@ -17,7 +17,9 @@ sign-off on that build (`signoff run signoff/knapweed_ha.toml --record`, at 02a4
 modes, 29 checks passed and none open, and the release run at 54a8bca (release 1.0) passed too. Its figures are in `runs/signoff.csv`. The clock targets pass on the final
 SPEF (insertion 346.2 ps against 350, skew 72.4 ps against 80). Two of the specification's measured results miss
 their targets and are listed in `signoff/pending`: the layer RC set's correlation (66.6% against 90%) and the stage
-margin after placement (77.5% against 90%). Release 1.0 is recorded under "Release 1.0" below.
+margin after placement (77.5% against 90%). Release 1.0 is recorded under "Release 1.0" below. Run 014 rebuilt the
+same block from a clean checkout, with hand-off views equal to the committed ones, and its whole sign-off at ac3f1e3
+passed again (29 passed).
 
 ## Targets and results
 
