@@ -149,9 +149,56 @@ The whole sign-off took 74 minutes against run 012's 164 minutes (9,831 s). The 
 
 ``make signoff-checks`` ended with 8 steps passed and 1 failed, the stage margin table, which is listed.
 
+Release run
+-----------
+
+``signoff run signoff/knapweed_ha.toml --release -j 8 -D database=6_final.odb --out build/signoff/release`` ran at
+b7b27ad on this build from 18:14 to 19:29 (4,532 s), with nothing else on the machine. b7b27ad commits this run's
+``runs/signoff.csv``, which the record check compares against; between ac3f1e3 and b7b27ad only records and the
+README changed. It gave SIGNOFF PASS, 30 checks passed and none open, and the record check found all 19 main
+figures within 2%::
+
+    PASS  lock         2 of 2 items passed
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      5 of 5 items passed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  design       14 of 14 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  crossings    5 of 5 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  power        4 of 4 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          21 of 21 items passed
+    PASS  rtl          6 of 6 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS knapweed_ha: 30 passed; not applicable: frozen, antenna, levels, faults
+
+b7b27ad is release 1.1: release 1.0's block and views, built from a clean checkout, with the testbench compiled one
+test to a function and the own checks run beside the sign-off.
+
 What failed or went unchecked
 -----------------------------
 
 - The stage margin after placement and the layer RC set miss their targets, as in run 012, and stay listed.
 - The first start of the own checks at 0aa5819 failed, as described above.
-- A release run on this build is recorded below if it ended before this record was last written.

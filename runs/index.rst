@@ -146,7 +146,8 @@ the standard-cell area in um2. A dash means that the stage was not reached.
      - a clean checkout of 0d02696, moved to 905023a and ac3f1e3 between starts (no flow stage input changed); the
        flow from the detailed route on, views, own checks and whole sign-off at ac3f1e3
      - finished block equal to run 012's (netlist, SPEF, endpoint slack); views equal to the committed ones; whole
-       sign-off: SIGNOFF PASS, 29 passed, in 74 minutes; own checks 8 of 9, the listed stage margin failing
+       sign-off: SIGNOFF PASS, 29 passed, in 74 minutes; own checks 8 of 9, the listed stage margin failing; release
+       run at b7b27ad (release 1.1): SIGNOFF PASS, 30 passed, record 19 of 19
      - as run 012
      - 0
      - as run 012

@@ -19,7 +19,7 @@ SPEF (insertion 346.2 ps against 350, skew 72.4 ps against 80). Two of the speci
 their targets and are listed in `signoff/pending`: the layer RC set's correlation (66.6% against 90%) and the stage
 margin after placement (77.5% against 90%). Release 1.0 is recorded under "Release 1.0" below. Run 014 rebuilt the
 same block from a clean checkout, with hand-off views equal to the committed ones, and its whole sign-off at ac3f1e3
-passed again (29 passed).
+passed again (29 passed), as did the release run of release 1.1 (b7b27ad, 30 passed).
 
 ## Targets and results
 
@@ -80,6 +80,15 @@ read for synthesis is proven equivalent to df93d40's (Yosys `equiv_make`, `equiv
 synthesis keeps the same 10,203 flip-flops, but ABC's mapping moved with the changed source: 68,145 cells in runs 011
 and 012 against 67,236 in run 010. The outline stays fixed: `FROZEN_CORE_SIZE` in the floorplan settings holds the
 core of run 005, 143.424 by 200.880 um. A later RTL change needs a reason from a report, a review or a failing test.
+
+## Release 1.1
+
+Release 1.1 is commit b7b27ad: release 1.0's block and views, built again from a clean checkout in run 014, with the
+testbench compiled one test to a function and the own checks run beside the sign-off. Its release run, `signoff run
+signoff/knapweed_ha.toml --release -j 8 -D database=6_final.odb` on run 014's build, gave **SIGNOFF PASS** (30
+passed, none open) from 18:14 to 19:29, and its record check found all 19 main figures within 2% of
+`runs/signoff.csv`, which run 014's sign-off wrote (run record "014 Clean checkout to sign-off"). The own rows in
+`signoff/pending` stay open.
 
 ## Release 1.0
 
