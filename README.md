@@ -14,7 +14,8 @@ side in two rows of two facing pairs, the data macros in the south.
 
 The block is signed off. Run 012 built it from a clean clone of e914e81 to GDS in one make call, and the whole
 sign-off on that build (`signoff run signoff/knapweed_ha.toml --record`, at 02a46a4) gave **SIGNOFF PASS** in both
-modes, 29 checks passed and none open, and the release run at 54a8bca (release 1.0) passed too. Its figures are in `runs/signoff.csv`. The clock targets pass on the final
+modes, 29 checks passed and none open, and the release run at 54a8bca (release 1.0) passed too. `runs/signoff.csv` holds the figures of run 014's sign-off, equal to run 012's but for power
+(61.22 mW against 61.20). The clock targets pass on the final
 SPEF (insertion 346.2 ps against 350, skew 72.4 ps against 80). Two of the specification's measured results miss
 their targets and are listed in `signoff/pending`: the layer RC set's correlation (66.6% against 90%) and the stage
 margin after placement (77.5% against 90%). Release 1.0 is recorded under "Release 1.0" below. Run 014 rebuilt the
