@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(BLOCK_CONFIG
 STAMP = $(PYTHON_EXE) flow/lib/common_stamp.py --skip-under $(WORK_HOME) --exclude $(CHECK_SETTINGS)
 
 # Own settings that only later stages read
-PLACE_SETTINGS = PLACE_SETUP_MARGIN_PS
+PLACE_SETTINGS = PLACE_SETUP_MARGIN_PS PLACE_MAX_FANOUT PRE_RESIZE_TCL POST_RESIZE_TCL
 SCAN_SETTINGS = SCAN_IN_PORT SCAN_OUT_PORT SCAN_CHAINS SCAN_CHAIN_LENGTH SCAN_SEPARATE_CLOCK SCAN_NO_TAIL_PATTERN
 ECO_SETTINGS = ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_VT_ROUNDS ECO_MAX_SLEW_PS ECO_SLEW_GUARD_PS
 ROUTE_SETTINGS = GRT_LAYER_ADJUSTMENT GRT_SETUP_MARGIN_PS $(ECO_SETTINGS)
@@ -96,7 +96,7 @@ place: $(PLACED_DB)
 $(STAMPS)/place.json: $(VARIABLES) $(RESULTS)/2_floorplan.odb FORCE
 	@$(STAMP) --stage place --variables $(VARIABLES) --after $(STAMPS)/floorplan.json --out $@ \
 	  --exclude $(CLOCK_SETTINGS) \
-	  --files "flow/$(BLOCK)/place*" flow/lib/place_finish.tcl flow/lib/scan_stitch.tcl flow/lib/scan_ports.tcl \
+	  --files "flow/$(BLOCK)/place*" flow/lib/place_finish.tcl flow/lib/place_resize.tcl flow/lib/place_resize_post.tcl flow/lib/scan_stitch.tcl flow/lib/scan_ports.tcl \
 	    flow/lib/common.tcl
 
 $(PLACED_DB): $(STAMPS)/place.json

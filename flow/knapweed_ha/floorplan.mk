@@ -74,6 +74,14 @@ export PLACE_DENSITY = 0.60
 # out of the final extraction up to 0.42 ns at SS, against 0.32 (run 007).
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 10
+# Split every signal net of more than 32 loads, but the scan enable's, into a buffer tree at placement
+# (place_resize.tcl). On run 014, the worst slew at a net's loads read after the final extraction exceeded the placement
+# estimate by a median of 10 ps on nets of 16 to 31 loads, 23 ps on 32 to 47 and 37 ps or more above 48; the
+# 96-load net behind sock1_dat_valid took 21 ps of wire delay at placement and 74 ps routed (see the
+# specification's stage margins).
+export PRE_RESIZE_TCL = $(FLOW_LIBRARY)/place_resize.tcl
+export POST_RESIZE_TCL = $(FLOW_LIBRARY)/place_resize_post.tcl
+export PLACE_MAX_FANOUT = 32
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIBRARY)/place_finish.tcl
 # Setup repair after placement aims at the stage margin plus 5 ps (see the specification's stage margins)
 export PLACE_SETUP_MARGIN_PS = 54
