@@ -46,8 +46,9 @@ before it that is out of date.
      - ``floorplan_outline.tcl``, ``scan_swap.tcl``, ``floorplan_taps.tcl``
      - ``2_floorplan.odb``
    * - ``place``
-     - Pins, global placement, scan stitching, port buffers, detailed placement, setup repair
-     - ``scan_stitch.tcl``, ``scan_ports.tcl``, ``place_finish.tcl``
+     - Pins, global placement, scan stitching, port buffers, fan-out cap, detailed placement, setup repair
+     - ``scan_stitch.tcl``, ``scan_ports.tcl``, ``place_resize.tcl``, ``place_resize_post.tcl``,
+       ``place_finish.tcl``
      - ``3_place.odb``
    * - ``cts``
      - Clock gate sizing, tree, macro clock buffers, leaf split, balance, scan reorder, setup and hold repair
@@ -65,6 +66,12 @@ before it that is out of date.
      - Final report, netlist, SPEF and GDS
      -
      - ``6_final.odb``, ``6_final.gds``
+
+Before the flow's repair_design after global placement, ``place_resize.tcl`` caps the fan-out of every signal net
+at ``PLACE_MAX_FANOUT``, so that the repair splits each larger net into a buffer tree by location. The scan
+enable's tree is first buffered without the cap and kept from it by dont_touch, which ``place_resize_post.tcl`` takes
+off again: the scan enable is held constant at sign-off in every mode, and its tree capped at 32 loads took a level
+more and left thousands of scan enable pins for the setup repair. The cap is not applied again at later stages.
 
 The route stage runs its repair in sessions of its own, because extraction drops the router's patches from the
 database. ``route_extract.tcl`` extracts the detailed route, ``route_eco.tcl`` swaps flavours and then buffers
@@ -199,8 +206,8 @@ Block folder
      - every stage
    * - ``floorplan.mk``
      - Outline (utilization, aspect, frozen core size, die margin), macro gaps and halos, tap distance, power grid
-       straps, pin layers and spacing, scan settings, placement density, slew and load margins, placement setup
-       margin
+       straps, pin layers and spacing, scan settings, placement density, slew and load margins, fan-out cap,
+       placement setup margin
      - floorplan, placement
    * - ``route.mk``
      - Clock port, macro clock pin, tree clustering, leaf split and balance, scan reorder step, repair margins by
@@ -266,8 +273,8 @@ The settings that the library reads, by stage:
        ``SCAN_NO_TAIL_PATTERN``
      - ``scan_in``, ``scan_out``, 16, 1,000, ``pclk``, ``sync\.first``
    * - placement
-     - ``PLACE_SETUP_MARGIN_PS``
-     - 54
+     - ``PLACE_SETUP_MARGIN_PS``, ``PLACE_MAX_FANOUT``
+     - 54, 32
    * - clock tree
      - ``CLOCK_PORT``, ``MACRO_CLOCK_PIN``, ``CLOCK_MACRO_SPREAD_UM``, ``BLOCK_SDC``
      - ``core_clk``, ``clk``, 30, ``constraints/func.sdc``

@@ -23,7 +23,8 @@ ASAP7_VT = LVT RVT SLVT
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(BLOCK_CONFIG) \
   WORK_HOME=$(WORK_HOME) TECH_DIR=$(TECH_DIR) NUM_CORES=$(NUM_CORES)
-STAMP = $(PYTHON_EXE) flow/lib/common_stamp.py --skip-under $(WORK_HOME) --exclude $(CHECK_SETTINGS)
+STAMP = $(PYTHON_EXE) flow/lib/common_stamp.py --yaml $(FLOW_HOME)/scripts/variables.yaml --skip-under $(WORK_HOME) \
+  --exclude $(CHECK_SETTINGS)
 
 # Own settings that only later stages read
 PLACE_SETTINGS = PLACE_SETUP_MARGIN_PS PLACE_MAX_FANOUT PRE_RESIZE_TCL POST_RESIZE_TCL

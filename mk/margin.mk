@@ -15,7 +15,7 @@ stage-margin:
 	$(PYTHON_EXE) scripts/stage_margin.py --margins $(MARGIN_FILE) --run "make at $$(git rev-parse --short HEAD)" \
 	  $(REPORTS) --out build/signoff/stage_margin.csv
 
-margin-cases: margin-good-case margin-miss-case margin-input-cases margin-paths-cases
+margin-cases: margin-good-case margin-miss-case margin-input-cases margin-paths-cases fanout-slew-cases
 	@echo "margin cases: pass"
 
 # Pass on tables that meet the target
@@ -93,3 +93,41 @@ margin-paths-cases:
 	$(call expect_failure,paths_nolaunch.tsv:6 is not an endpoint,$(MARGIN_PATHS) \
 	  --paths $(MARGIN_WORK)/paths_nolaunch.tsv)
 	@echo "margin paths cases: pass"
+
+# The fan-out table on a routed build: the worst slew at the loads of every net of more than 16 loads, with the
+# placement estimate on the placed block and with the extraction on the finished block, by band of fan-out
+# (flow/lib/fanout_slew.tcl, scripts/fanout_slew.py)
+FANOUT_SLEW = $(PYTHON_EXE) scripts/fanout_slew.py
+FANOUT_CASES = tests/cases/fanout_slew
+
+.PHONY: fanout-slew fanout-slew-cases
+fanout-slew: $(RESULTS)/6_final.gds
+	$(ORFS) run RESULTS_ODB=$(PLACED_DB) SDC_FILE=$(FUNC_SDC) CORNERS=slow FANOUT_SLEW_STAGE=3_place \
+	  RUN_SCRIPT=$(CURDIR)/flow/lib/fanout_slew.tcl RUN_LOG_NAME_STEM=fanout_slew_place
+	@grep -q "^fanout slew: [0-9]* nets written" $(LOGS)/fanout_slew_place.log
+	$(ORFS) run RESULTS_ODB=$(FINAL_DB) SDC_FILE=$(FUNC_SDC) SPEF_FILE=$(FINAL_SPEF) CORNERS=slow \
+	  FANOUT_SLEW_STAGE=6_final RUN_SCRIPT=$(CURDIR)/flow/lib/fanout_slew.tcl RUN_LOG_NAME_STEM=fanout_slew_final
+	@grep -q "^fanout slew: [0-9]* nets written" $(LOGS)/fanout_slew_final.log
+	@mkdir -p build/signoff
+	$(FANOUT_SLEW) --placed $(REPORTS)/3_place_fanout_slew.tsv --final $(REPORTS)/6_final_fanout_slew.tsv \
+	  --run "make at $$(git rev-parse --short HEAD)" --out build/signoff/fanout_slew.csv
+
+# The table on a small case, and on tables that cannot be read or have no net in common
+fanout-slew-cases:
+	@mkdir -p $(MARGIN_WORK)
+	$(FANOUT_SLEW) --placed $(FANOUT_CASES)/3_place_fanout_slew.tsv --final $(FANOUT_CASES)/6_final_fanout_slew.tsv \
+	  --run case --out $(MARGIN_WORK)/fanout.csv
+	@grep -q '^case,17-31,2,6.0,10.0,1.06$$' $(MARGIN_WORK)/fanout.csv || \
+	  { echo "fanout slew cases: FAIL, the 17 to 31 band is not 2 nets with a median rise of 6.0 ps"; exit 1; }
+	@sed 's/\t150\.0$$/\tslow/' $(FANOUT_CASES)/6_final_fanout_slew.tsv > $(MARGIN_WORK)/fanout_unparsed.tsv
+	$(call expect_failure,fanout_unparsed.tsv:4 is not a net,$(FANOUT_SLEW) \
+	  --placed $(FANOUT_CASES)/3_place_fanout_slew.tsv --final $(MARGIN_WORK)/fanout_unparsed.tsv \
+	  --run case --out $(MARGIN_WORK)/fanout.csv)
+	@sed 's/^net_/other_/' $(FANOUT_CASES)/6_final_fanout_slew.tsv > $(MARGIN_WORK)/fanout_other.tsv
+	$(call expect_failure,no net of more than 16 loads is in both,$(FANOUT_SLEW) \
+	  --placed $(FANOUT_CASES)/3_place_fanout_slew.tsv --final $(MARGIN_WORK)/fanout_other.tsv \
+	  --run case --out $(MARGIN_WORK)/fanout.csv)
+	$(call expect_failure,cannot read $(MARGIN_WORK)/none.tsv,$(FANOUT_SLEW) \
+	  --placed $(MARGIN_WORK)/none.tsv --final $(FANOUT_CASES)/6_final_fanout_slew.tsv \
+	  --run case --out $(MARGIN_WORK)/fanout.csv)
+	@echo "fanout slew cases: pass"

@@ -75,10 +75,10 @@ export PLACE_DENSITY = 0.60
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 10
 # Split every signal net of more than 32 loads, but the scan enable's, into a buffer tree at placement
-# (place_resize.tcl). On run 014, the worst slew at a net's loads read after the final extraction exceeded the placement
-# estimate by a median of 10 ps on nets of 16 to 31 loads, 23 ps on 32 to 47 and 37 ps or more above 48; the
-# 96-load net behind sock1_dat_valid took 21 ps of wire delay at placement and 74 ps routed (see the
-# specification's stage margins).
+# (place_resize.tcl). On run 014, the worst slew at a net's loads after the final extraction exceeded the placement
+# estimate by a median of 11 ps on nets of 17 to 31 loads, 23 ps on 32 to 47, 37 ps on 48 to 63 and 44 ps above
+# (make fanout-slew, runs/014-fanout-slew.csv); the 96-load net behind sock1_dat_valid took 21 ps of wire delay at
+# placement and 74 ps routed (see the specification's stage margins).
 export PRE_RESIZE_TCL = $(FLOW_LIBRARY)/place_resize.tcl
 export POST_RESIZE_TCL = $(FLOW_LIBRARY)/place_resize_post.tcl
 export PLACE_MAX_FANOUT = 32
