@@ -50,9 +50,13 @@ proc sinks_below { net } {
   return $found
 }
 
-# Take out the balance buffers that the latest sinks sit behind, one at a time, while the earliest sink stays
-# the earliest. The tree builder balances mean arrivals by whole buffers and may overshoot by one, so the late
-# branches carry a buffer more than they need.
+# Take out the balance buffers that the latest sinks sit behind, one at a time, while the spread from the earliest to
+# the latest sink grows by no more than half of what the latest sink gains. The tree builder balances mean arrivals
+# by whole buffers and may overshoot by one, so the late branches carry a buffer more than they need. A buffer may
+# also stand above the earliest sink, as the tree builder's delay buffer at the root of the register tree does:
+# taking it out moves most sinks alike. Until run 015 the rule kept every sink at or after the earliest, which left
+# that buffer in, and with it about 10 ps of insertion delay on every register; the pads that follow mend a small
+# growth of the spread, while the insertion limit is the tighter of the two.
 proc trim_delay_buffers { clock_name scene rounds } {
   set block [ord::get_db_block]
   for { set round 0 } { $round < $rounds } { incr round } {
@@ -89,17 +93,28 @@ proc trim_delay_buffers { clock_name scene rounds } {
       if { [dict size $below] == 0 } {
         continue
       }
-      if { [tcl::mathfunc::min {*}[dict values $below]] - $step < $earliest } {
-        continue
-      }
-      set rest_max $earliest
+      # The latest and the earliest sink that are not below the buffer
+      set rest_max ""
       foreach { pin arrival } $order {
         if { ![dict exists $below $pin] } {
           set rest_max $arrival
           break
         }
       }
-      set new_max [expr { max($rest_max, [tcl::mathfunc::max {*}[dict values $below]] - $step) }]
+      set rest_min ""
+      foreach { arrival pin } [lreverse $order] {
+        if { ![dict exists $below $pin] } {
+          set rest_min $arrival
+          break
+        }
+      }
+      set below_max [expr { [tcl::mathfunc::max {*}[dict values $below]] - $step }]
+      set below_min [expr { [tcl::mathfunc::min {*}[dict values $below]] - $step }]
+      set new_max [expr { $rest_max eq "" ? $below_max : max($rest_max, $below_max) }]
+      set new_min [expr { $rest_min eq "" ? $below_min : min($rest_min, $below_min) }]
+      if { $new_max - $new_min > $latest - $earliest + max(0.5, ($latest - $new_max) / 2.0) } {
+        continue
+      }
       if { $new_max < $best_max - 0.5 } {
         set best $inst
         set best_max $new_max
