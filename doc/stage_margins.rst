@@ -319,6 +319,68 @@ loads nearer the socket's pins, before the placement stage's repair; it needs a 
 Run 014, the rebuild of the same block from a clean checkout, gives the same stage margin table and the same split
 in every row (``runs/014-margin-paths.csv``).
 
+The cause of the miss at placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two paths of run 014 were read in full at placement (``3_place.odb`` with the placement estimate) and on the
+finished block (``6_final.odb`` with its SPEF), at SS, with ``report_checks`` (read by hand, not committed):
+
+* From ``sock1_dat_valid`` to ``u_combiner.g_data[1].u_skid.spare_data[32]$_DFFE_PP_/D``: slack 158.3 ps at
+  placement and 30.6 ps at the final check. The data path differs in one place: the wire from ``place12983``, a
+  BUFx10 that drives 96 loads within 7 by 14 um, to the far load takes 21.1 ps at placement and 74.2 ps routed, and
+  the slew at that load is 135 ps and 242 ps. The net's wire capacitance is 12.35 fF estimated and 12.15 fF
+  extracted, so the estimate misses the resistance of the routed net and not its capacitance: the router joins the
+  close pins in long chains, which the Steiner tree of the estimate does not see. The rest of the excess is the
+  clock: the capturing register's clock arrives 72 ps earlier, relative to the port budget's launch, than at
+  placement, where clocks are ideal. 33 ps of that is its arrival before the reference register of the port
+  budgets, and the rest is the 5% derate each way on the two latencies of some 300 ps, which a path from a port
+  carries whole, since its launch at the reference pin shares no clock path with the capture for the pessimism
+  removal to credit.
+* From ``mesh_rsp_ready`` to ``head_data[696]$_DFFE_PP_/D``: the path passes ``place10663``, a BUFx10 with 80 loads
+  at placement.
+
+The miss therefore follows the fan-out of the nets on a path. ``make fanout-slew`` (``flow/lib/fanout_slew.tcl``,
+``scripts/fanout_slew.py``) writes the worst slew at the loads of every signal net of more than 16 loads on the
+placed block with the placement estimate and on the finished block with the extraction, and gives the rise from the
+one to the other by band of fan-out. On run 014 (``runs/014-fanout-slew.csv``):
+
+.. list-table:: Run 014, worst load slew after extraction less its placement estimate
+   :header-rows: 1
+
+   * - Loads
+     - Nets
+     - Median rise
+     - 90th percentile
+     - Median ratio
+   * - 17 to 31
+     - 995
+     - 10.6 ps
+     - 35.3 ps
+     - 1.09
+   * - 32 to 47
+     - 361
+     - 22.7 ps
+     - 62.6 ps
+     - 1.18
+   * - 48 to 63
+     - 141
+     - 37.2 ps
+     - 89.8 ps
+     - 1.30
+   * - 64 and more
+     - 58
+     - 43.9 ps
+     - 109.1 ps
+     - 1.36
+
+The flow now caps the fan-out of every signal net at 32 loads before the placement's repair_design
+(``PLACE_MAX_FANOUT``, ``place_resize.tcl``), where the rise starts to grow, so that each larger net becomes a buffer
+tree whose stages placement times. The scan enable's tree is left as before (see "Knapweed-HA flow", Stages). Tried on
+run 014's global placement with the stage's last two steps only (not committed), the cap put 760 buffers on 394 nets,
+and after the placement's setup repair the worst endpoint of the block was a bit of the same skid register, at
+33.3 ps, where the path above had read 158.3 ps. The clock part
+of the excess is not changed by the cap.
+
 Margins in repair
 -----------------
 

@@ -154,5 +154,15 @@ the standard-cell area in um2. A dash means that the stage was not reached.
      - 0
      - as run 012
      - 10,906
+   * - 015 fan-out cap and clock trim
+     - a clean checkout of b1efca0 (fan-out cap at placement), moved to 2dee4ee (clock trim rule) after its first
+       start's tree; RTL and constraints as run 012
+     - see the run record
+     - +7.8 at global route
+     - 0
+     - +7.8 at FF at global route
+     - 0
+     - 0 router violations after the detailed route
+     - 17,204 after the detailed route
 
 Each run has a record of its own in this folder, titled with the run's number and name.

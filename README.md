@@ -82,6 +82,24 @@ synthesis keeps the same 10,203 flip-flops, but ABC's mapping moved with the cha
 and 012 against 67,236 in run 010. The outline stays fixed: `FROZEN_CORE_SIZE` in the floorplan settings holds the
 core of run 005, 143.424 by 200.880 um. A later RTL change needs a reason from a report, a review or a failing test.
 
+## Since release 1.1
+
+The flow at the head of the repository differs from release 1.1's in two places, each aimed at a miss or a thin
+margin of run 014 and each built in run 015 (run record "015 Fan-out cap and clock trim"), which has not been signed
+off:
+
+- Placement caps the fan-out of every signal net at 32 loads, but the scan enable's, so that repair_design splits a
+  larger net into a buffer tree (`PLACE_MAX_FANOUT`, `flow/lib/place_resize.tcl`). On run 014 the placement estimate
+  of a net's load slew fell short of the extracted one by a median of 11 ps at 17 to 31 loads and 44 ps above 63
+  (`make fanout-slew`, `runs/014-fanout-slew.csv`), and the worst misses of the stage margin after placement ran
+  through nets of 80 and 96 loads. This is the second attempt at that margin.
+- The clock balance's trim takes out a balance buffer while the spread of arrivals grows by no more than half of
+  what the latest sink gains (`flow/lib/clock_balance.tcl`). The old rule kept every sink at or after the earliest
+  and so left in the register tree's root delay buffer: run 015's first start had 357.8 ps of insertion after the
+  tree, against 350, and the new rule gave 336.6 ps on the same placement, with skew 50.5 ps.
+
+Release 1.1's block, views and figures above are unchanged by this: they come from the flow of b7b27ad.
+
 ## Release 1.1
 
 Release 1.1 is commit b7b27ad: release 1.0's block and views, built again from a clean checkout in run 014, with the
@@ -135,8 +153,11 @@ Known weaknesses:
 - Hold at FF has little room: +2.2 ps on the scan inputs (a minimum input delay of 0 ps) and +7.5 ps inside the
   block (run 012). The block keeps no margin for a chip that times it flat, where hold inside a block can read a
   few ps worse (see "Knapweed-HA integration", Port budgets).
-- Insertion passes by 3.8 ps only. The balance pads early branches up to the latest register, so insertion is set by
-  the latest register of the unpadded tree, and global route read it 28 ps late (374.4 ps) before extraction.
+- Insertion passed by 3.8 ps only in release 1.1 (run 012). The balance pads early branches up to the latest
+  register, so insertion is set by the latest register of the unpadded tree, and global route read it 28 ps late
+  (374.4 ps) before extraction. The new trim (see "Since release 1.1") takes 21 ps off run 015's tree; the latest
+  register there still sits behind a leaf buffer 121 um from its branch buffer, which the tree builder placed across
+  the hint macros, and no nearer branch of the register tree stands within half that distance.
 - One mutant survives the mutant check: bit 1 of a tracker entry's `hint_bits` held at 1 on the hold path of the
   lookup load. `formal/entry_hint.py` (`make formal`, in CI) proves on one entry, beside a copy with the mutant, that
   every output agrees and that the bits agree wherever the tracker reads them. The proof assumes the rules by which
@@ -191,17 +212,17 @@ The test command is:
 It runs, from a clean checkout: `signoff lock`; `signoff run signoff/knapweed_ha.toml --only
 lock,design,bench,coverage,mutants`; the four-state simulation (`make fourstate`); the scan shift simulation on its
 small good and broken netlists (`make scan-shift-cases`); the layer RC check on its good case and on a set with M3's
-capacitance cut by 30%, which must fail (`make rc-case rc-case-cut`); the stage margin table on its good, missing and
-broken cases (`make margin-cases`); the proof on the tracker entry's hint bits (`make formal`); the flow through
+capacitance cut by 30%, which must fail (`make rc-case rc-case-cut`); the stage margin table, its split by path class and the fan-out table on their good, missing and broken cases
+(`make margin-cases`); the proof on the tracker entry's hint bits (`make formal`); the flow through
 placement with its constraint, macro and supply gate (`make ci-flow`); `signoff run --early` on the placed database;
 the floorplan and scan check (`make check-floorplan`); and the bad-input cases of the hand-off Liberty order, the
 clock insertion and skew check and the floorplan check (`make own-cases`: a shuffled, an unclosed and an unreadable
 Liberty file, arrivals written by hand with a late register, an unreadable line and a missing macro pin, and copies
 of the placed block with a hint macro turned and the clock pin moved). It prints `N passed, N failed` at the end. On a clean clone
-of 24a1097 with an empty HOME, at the lowest priority beside a detailed route of eight threads, it gave 12 passed,
-0 failed in 23 minutes (1,404 s); the flow through placement took most of it (1,303 s), and the sign-off's
-function checks ended after 490 s. Before 24a1097 the testbench compiled into one C++ function of 128,000 lines,
-which took half an hour, and CI took 72 minutes.
+of 397196c, started by `env -i` with only `PATH` and an empty `HOME` (so without `FLOW_HOME` in the environment), at
+the lowest priority beside the placement and clock tree of a flow run at six threads, it gave 12 passed, 0 failed in
+22 minutes (1,307 s); the flow through placement took most of it (1,191 s). Before 24a1097 the testbench compiled
+into one C++ function of 128,000 lines, which took half an hour, and CI took 72 minutes.
 
 | Target | What it does |
 |---|---|
@@ -219,6 +240,7 @@ which took half an hour, and CI took 72 minutes.
 | `make layer-rc`, `make layer-rc-fit` | measures the layer RC set on a routed database against OpenRCX (`ROUTED_DB=`), and fits a new set from the last measurement |
 | `make stage-margin` | the stage margin table of a run's reports against the committed margins |
 | `make margin-paths` | on a routed build, the stage margin table's worst endpoints split by where their worst path starts (a register or an input port), with each class's clock skew at the final check |
+| `make fanout-slew` | on a routed build, the worst slew at the loads of every net of more than 16 loads with the placement estimate and after the final extraction, by band of fan-out |
 | `make own-cases` | the bad-input cases of the Liberty order, clock and floorplan checks (`liberty-cases`, `clock-cases`, `floorplan-cases`) |
 | `make formal` | the proof that the surviving hint bit mutant cannot be seen at a tracker entry's outputs |
 | `make layout-picture`, `make routed-picture`, `make unit-picture`, `make clock-picture` | the pictures in doc/ from the placed, clock tree or routed database; the unit picture colours the main units (`UNIT_DB=`), the clock picture each clock gate's registers by their spread (`CLOCK_PICTURE_DB=`) |
