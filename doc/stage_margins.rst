@@ -381,6 +381,10 @@ and after the placement's setup repair the worst endpoint of the block was a bit
 33.3 ps, where the path above had read 158.3 ps. The clock part
 of the excess is not changed by the cap.
 
+Run 015 builds the cap from a clean checkout (run record "015 Fan-out cap and clock trim"). It reached the repair on
+the extracted route, and its stage margins are not measured yet. Its placement, tree and global route endpoint
+tables are written whole (``3_place``, ``4_cts`` and ``5_1_grt``), so the table needs only the final check.
+
 Margins in repair
 -----------------
 

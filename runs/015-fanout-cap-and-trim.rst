@@ -72,3 +72,27 @@ figures are equal to run 012's.
 
 The skew at global route, 77.9 ps, lies close to the specification's 80 ps; in run 014 the final extraction read
 1.4 ps less than global route, and in run 011 more.
+
+Repair on the extracted route
+-----------------------------
+
+The extracted detailed route read setup -8.8 ps at SS and hold -6.4 ps at FF (run 014: -29.8 ps and a hold miss at
+FF too), so the step in setup from global route to extraction fell from 36.9 ps to 16.6 ps. The repair then changed
+7 cells and took the wires off 14 nets, and the pin access list named 4,997 nets for the repair route (run 014:
+4,774), which started at 01:18.
+
+What was not reached
+--------------------
+
+The repair route was still in its first pass when this record was written (01:48), and the session's time for runs
+ended before it could finish. The finished block, its own checks, the stage margins, the split by path class, the
+fan-out table of run 015 and the whole sign-off are therefore not measured. The build folder holds every stage up
+to the detailed route (``5_2_drt.odb``), and ``make final`` in the same checkout goes on from the repair on the
+extracted route, since no input of the earlier stages has changed.
+
+As a rough preview only, and not the target's measure: against the extracted detailed route before its repair
+(``5_2_drt_endpoint_slack.tsv``), placement slack less its 49 ps margin falls within 40 ps for 87.0% of the worst
+200 endpoints, with a median miss of -8.5 ps, where run 014 gives 90.5% and +15.4 ps on the same comparison but
+77.5% against its final check. The cap has moved placement slack closer to the route, and the 49 ps margin, fitted
+on runs before the cap, may now be too large; the margins are to be measured again on the run that uses them, as
+the specification says.

@@ -98,6 +98,10 @@ off:
   and so left in the register tree's root delay buffer: run 015's first start had 357.8 ps of insertion after the
   tree, against 350, and the new rule gave 336.6 ps on the same placement, with skew 50.5 ps.
 
+Run 015 built both from a clean checkout to the repair on the extracted route: no global route overflow, 0 router
+violations, setup -8.8 ps on the extracted route before its repair (run 014: -29.8 ps), and the tree's 336.6 ps of
+insertion. Its repair route had not finished when this session's time for runs ended, so its finished block, own
+checks, stage margins and sign-off are not measured yet; `make final` in the same build folder goes on from there.
 Release 1.1's block, views and figures above are unchanged by this: they come from the flow of b7b27ad.
 
 ## Release 1.1
@@ -140,7 +144,9 @@ Each miss stands in `signoff/pending` with its figure.
   above all the 24 from `sock1_dat_valid` (none within 40 ps; median miss +67.7 ps), whose capturing registers are
   clocked 33 ps before the port budgets' reference register and whose fan-out buffer's routed wire placement does not
   see. The clock balance, which an earlier reading blamed, does not explain it (correlation of miss and skew -0.16 on
-  the register paths). The tree and global route meet the target.
+  the register paths). The tree and global route meet the target. Read in full on run 014, the worst of those paths lose 53 ps to the routed wire of a
+  96-load net that placement estimated at 21 ps, and 72 ps to the clock, which placement sees as ideal. The second
+  attempt, a fan-out cap at placement, is built in run 015 to the repair route and not yet measured.
 - Run 012 was not `make signoff` alone: its sign-off ran at 02a46a4, after the first start failed the `rebuilt`
   check on run 011's views and on two view writers whose order changes by session, and a second start was stopped by
   the end of a session. Run 014 rebuilt the same block from a clean checkout, its views equal the committed ones
