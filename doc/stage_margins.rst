@@ -381,9 +381,51 @@ and after the placement's setup repair the worst endpoint of the block was a bit
 33.3 ps, where the path above had read 158.3 ps. The clock part
 of the excess is not changed by the cap.
 
-Run 015 builds the cap from a clean checkout (run record "015 Fan-out cap and clock trim"). It reached the repair on
-the extracted route, and its stage margins are not measured yet. Its placement, tree and global route endpoint
-tables are written whole (``3_place``, ``4_cts`` and ``5_1_grt``), so the table needs only the final check.
+Run 015
+~~~~~~~
+
+Run 015 builds the cap from a clean checkout (run record "015 Fan-out cap and clock trim"), with the same margins,
+and is the run of release 1.2. From its full endpoint tables and its final check (``runs/015-stage-margins.csv``,
+``runs/015-stage-slack.csv``):
+
+.. list-table:: Run 015
+   :header-rows: 1
+
+   * - Stage
+     - Margin
+     - Median excess
+     - Within 40 ps
+     - Worst miss
+   * - After placement
+     - 49 ps
+     - 42.4 ps
+     - 185 of 200 (92.5%)
+     - +173.3 ps (``u_tracker.g_entry[16].u_entry.u_payload_gate.u_icg/ENA``)
+   * - After the tree
+     - 34 ps
+     - 25.8 ps
+     - 200 of 200 (100%)
+     - +33.9 ps
+   * - Global route
+     - 2 ps
+     - -1.7 ps
+     - 200 of 200 (100%)
+     - +34.8 ps
+
+Every stage meets the target. The worst 200 endpoints at sign-off lie from 10.0 to 35.9 ps. By path class
+(``runs/015-margin-paths.csv``), 161 of them start at a register and 39 at ``sock1_dat_valid``, and no other port
+starts one. At placement the register paths give 90.7% (median miss -2.3 ps) and the ``sock1_dat_valid`` paths
+100% (median miss -19.6 ps), where run 014 gave 0 of 24. The fan-out table of run 015 (``runs/015-fanout-slew.csv``)
+shows the cause removed: on nets of 32 to 47 loads the load slew after extraction exceeds the placement estimate by a
+median of 9.9 ps (run 014: 22.7 ps). The 64 nets of more than 47 loads in the finished block all belong to the
+scan enable's tree, which is constant at sign-off.
+
+Placement still misses 15 endpoints, all on register paths: the enables of six tracker clock gates (+132.4 to
++173.3 ps), whose clock pins placement times as ideal while the tree clocks each gate some 117 ps before the
+registers, and nine data registers of the second data macro (+42.7 to +64.0 ps), whose paths cross from one gated
+branch of the tree to another with some 55 ps of skew. A model of the gates' early clock for placement was tried on
+run 015 and run 014 and not committed; the run record says what it gave. These misses are what would break the target
+first if the tree or the gating changed.
 
 Margins in repair
 -----------------

@@ -81,18 +81,115 @@ FF too), so the step in setup from global route to extraction fell from 36.9 ps 
 7 cells and took the wires off 14 nets, and the pin access list named 4,997 nets for the repair route (run 014:
 4,774), which started at 01:18.
 
-What was not reached
---------------------
+Repair route and the finished block
+-----------------------------------
 
-The repair route was still in its first pass when this record was written (01:48), and the session's time for runs
-ended before it could finish. The finished block, its own checks, the stage margins, the split by path class, the
-fan-out table of run 015 and the whole sign-off are therefore not measured. The build folder holds every stage up
-to the detailed route (``5_2_drt.odb``), and ``make final`` in the same checkout goes on from the repair on the
-extracted route, since no input of the earlier stages has changed.
+The session that built the run up to here ended in the first pass of the repair route. In the next session the same
+checkout ran ``make final`` again from 02:17 on 2026-12-27. No input of an earlier stage had changed, so the flow went
+on from the repair on the extracted route, which ran again from the extraction with the same figures as above.
 
-As a rough preview only, and not the target's measure: against the extracted detailed route before its repair
-(``5_2_drt_endpoint_slack.tsv``), placement slack less its 49 ps margin falls within 40 ps for 87.0% of the worst
-200 endpoints, with a median miss of -8.5 ps, where run 014 gives 90.5% and +15.4 ps on the same comparison but
-77.5% against its final check. The cap has moved placement slack closer to the route, and the 49 ps margin, fitted
-on runs before the cap, may now be too large; the margins are to be measured again on the run that uses them, as
-the specification says.
+.. list-table:: Run 015, repair and finish
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - extraction and repair (``route_eco.tcl``)
+     - 8 min
+     - extracted setup -8.8 ps, hold -6.4 ps at FF; 5 pins over the slew and load limits after the swaps, 4 after
+       ``repair_design``; 7 cells new, resized or moved, wires taken off 7 of 14 nets
+   * - repair route
+     - 1 h 31 min at eight threads, 30.1 GB peak
+     - the touched nets and the 4,997 nets listed by ``route_access.py``: 26,406 violations after the first pass,
+       2,329, 1,512, 43, 5, 5 and 0 after the seventh; 763,030 um, 976,669 vias; no stop on a pin without access
+       point
+   * - extraction, last swaps
+     - 3 min
+     - setup +10.0 ps, hold +22.8 ps at SS, +9.2 ps at FF on the extraction, +10.0 ps at FF after the swaps; 4 pins
+       over 288 ps of slew, left
+   * - fill, final report, GDS
+     - 5 min
+     - 81,215 standard cells (taps and fillers not counted), 11,091.8 um2 of cells, 59.7% utilization with the
+       macros; GDS written at 04:11
+
+The repair route took about as long as run 012's (1 h 36 min), against about as many listed nets.
+
+Own checks on the finished block
+--------------------------------
+
+Each was run by its make target in the run's checkout at 2dee4ee after ``make final``, from 04:11:
+
+* ``make final-check``: setup +10.0 ps at SS on the final SPEF, SLVT 12.5% (10,129 of 81,215 cells); clock check
+  PASS, insertion 333.0 ps against 350 (latest ``entry_addr[1223]``), skew 71.9 ps against 80 with the macros
+  (earliest ``u_hint.g_way[7]``'s macro at 261.2 ps; registers alone 68.8 ps). Run 014: 346.2 ps and 72.4 ps.
+* ``make ci-check``: the placed block's gate passes and writes the placement column.
+* ``make final-floorplan``: 32 passed, 0 failed.
+* ``make scan-shift`` on ``6_final.v``: PASS, 16 chains, 10,203 flops.
+* ``make layer-rc``: FAIL, estimated wire capacitance within 10% of OpenRCX's for 66.8% of the nets over 20 um
+  against 90% (run 012: 66.6%), the listed miss; the median error is within 5% on every layer.
+* ``make stage-margin``, ``make margin-paths`` and ``make fanout-slew``: below.
+
+Stage margins
+-------------
+
+``make stage-margin`` with the committed margins (49, 34 and 2 ps, fitted on runs 007, 009 and 010), against the
+final check's worst 200 endpoints (10.0 to 35.9 ps), ``runs/015-stage-margins.csv``:
+
+.. list-table:: Run 015 stage margins
+   :header-rows: 1
+
+   * - Stage
+     - Median excess
+     - Within 40 ps
+     - Worst miss
+   * - After placement
+     - 42.4 ps
+     - 185 of 200 (92.5%)
+     - +173.3 ps (``u_tracker.g_entry[16].u_entry.u_payload_gate.u_icg/ENA``)
+   * - After the tree
+     - 25.8 ps
+     - 200 of 200 (100%)
+     - +33.9 ps
+   * - Global route
+     - -1.7 ps
+     - 200 of 200 (100%)
+     - +34.8 ps
+
+Every stage meets the specification's target, placement for the first time on a run that repairs to the margins
+(run 014: 77.5%). ``make margin-paths`` (``runs/015-margin-paths.csv``) splits the worst 200 into 161 endpoints
+whose worst path starts at a register and 39 from ``sock1_dat_valid``; no other port starts one of them (run 014:
+44 from ``mesh_rsp_ready``, 24 from ``sock1_dat_valid``, 8 from ``mem_wdat_ready``). At placement the register
+paths give 146 of 161 (90.7%, median miss -2.3 ps) and the ``sock1_dat_valid`` paths all 39 (median miss
+-19.6 ps), where none of their 24 was within 40 ps in run 014. The 15 misses at placement are register paths: the
+enables of six tracker clock gates, with misses from +132.4 to +173.3 ps, and nine data registers of the second data
+macro, from +42.7 to +64.0 ps. Placement times the gates' clock pins as ideal, and the tree clocks each gate some
+117 ps before the registers (see the trial below). The worst path to ``u_databuf.g_macro[1].data[241]``, read in full
+on the extracted detailed route before its repair (``report_checks``, not committed), carries 55 ps of clock: it is
+launched behind the skid buffer's head gate at 307.2 ps and captured behind the macro's write gate at 235.5 ps (early
+arrival), less 16.4 ps of pessimism removal.
+
+``make fanout-slew`` (``runs/015-fanout-slew.csv``): the load slew after extraction exceeds the placement estimate by
+a median of 10.2 ps on nets of 17 to 31 loads and 9.9 ps on 32 to 47 (run 014: 10.6 and 22.7 ps). All 64 nets of
+more than 47 loads in the finished block belong to the scan enable's tree, which the cap leaves alone (read on
+``6_final.odb`` from the port through buffers and inverters, not committed); their medians are 44.5 and 39.5 ps.
+
+Trial: clock gates in the placement timing
+------------------------------------------
+
+Before run 015 finished, a model of the tree's clock gates for placement was tried, as a third attempt in case the
+target was missed. It set ideal latency on every clock gate's clock pin at the median arrival of the gates less that
+of the registers in run 015's tree (185.5 less 302.9 ps, -117 ps) and 0 on every register and macro clock pin.
+Applied to run 015's placed database alone, timing only (``report_checks`` sessions, not committed), it puts 190
+of the worst 200 within 40 ps at the 49 ps margin (95.0%, against 185), and the gates' worst miss falls from +173.3 to
++56.3 ps; that is a fit on the run it was read from, and no measure. Applied to run 014's placed database, it moved
+the three enables among that run's worst 200 from an excess of about +80 ps to -37 ps, since that run's repairs after
+placement had already made those paths faster, so the one value does not carry from run to run. A flow run with the model in the placement
+repair (a checkout of its own, to global route) gave the same insertion and skew after the tree as run 015 (336.6 and 50.5 ps) and setup -19.4 ps, insertion 372.0 ps
+and skew 93.7 ps at global route, where run 015 read +7.8, 356.6 and 77.9. Since run 015 met the target without it,
+the model was not committed.
+
+Hand-off views
+--------------
+
+``make handoff`` and ``make handoff-views`` in the run's checkout wrote new Liberty views at SS and FF (committed in
+c045112); the LEF abstract and both SDC views are equal to the committed ones.

@@ -156,13 +156,14 @@ the standard-cell area in um2. A dash means that the stage was not reached.
      - 10,906
    * - 015 fan-out cap and clock trim
      - a clean checkout of b1efca0 (fan-out cap at placement), moved to 2dee4ee (clock trim rule) after its first
-       start's tree; RTL and constraints as run 012
-     - see the run record
-     - +7.8 at global route
+       start's tree, and to c045112 (its own Liberty views) for the sign-off; RTL and constraints as run 012
+     - finished block; own checks; stage margins met at every stage (92.5%, 100%, 100%); whole sign-off and release
+       run of release 1.2: see the run record
+     - +10.0 finished
      - 0
-     - +7.8 at FF at global route
+     - +10.0 at FF finished
      - 0
-     - 0 router violations after the detailed route
-     - 17,204 after the detailed route
+     - 0 router violations after the detailed route and after the repair route
+     - 11,092 finished
 
 Each run has a record of its own in this folder, titled with the run's number and name.

@@ -75,6 +75,9 @@ def main():
     if common == 0:
         fail("no net of more than 16 loads is in both tables with the same loads")
     with open(args.out, "w", newline="") as handle:
+        handle.write(f"# Written by scripts/fanout_slew.py from the per-net load slew tables of {args.run} (3_place and "
+                     "6_final, written by flow/lib/fanout_slew.tcl at SS); a rise is the worst load slew after "
+                     "extraction less the placement estimate, for nets with the same loads in both\n")
         writer = csv.writer(handle, lineterminator="\n")
         writer.writerow(["run", "loads", "nets", "median_rise_ps", "p90_rise_ps", "median_ratio"])
         writer.writerows(rows)
