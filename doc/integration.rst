@@ -6,8 +6,10 @@ north, the three socket links to the east and the memory controller to the south
 on the west edge. The port list, encodings and ordering rules are given in the Knapweed-HA interface. These notes
 tell you what the chip must provide at that boundary and which views you receive.
 
-Limits are the specification's. A figure marked (run 012) was measured in the run recorded as "012 Closing run from
-a clean checkout", by the flow, its sign-off or its hand-off views, which are the views committed in ``views/``.
+Limits are the specification's. A figure marked (run 015) was measured in the run recorded as "015 Fan-out cap and
+clock trim", the run of release 1.2, by the flow, its sign-off or its hand-off views, which are the views committed
+in ``views/``. A figure marked (run 012) comes from the closing run of release 1.0 and 1.1; where it is read from the
+LEF or the SDC views, it holds for run 015 too, since run 015 wrote both equal byte for byte to run 012's.
 
 Port rules
 ----------
@@ -145,30 +147,30 @@ SDC assumes.
 
    * - Figure
      - Limit
-     - Run 012
+     - Run 015
    * - Insertion delay, latest register, SS
      - 350 ps
-     - 346.2 ps
+     - 333.0 ps
    * - Earliest register, SS
      -
-     - 273.8 ps
+     - 264.2 ps
    * - Skew over registers and macro clock pins, SS
      - 80 ps
-     - 72.4 ps
+     - 71.9 ps
    * - Macro clock pins, SS
      -
-     - 276.0 to 335.1 ps
+     - 261.2 to 309.3 ps
    * - Mean arrival at the registers, from which the port budgets count
      -
-     - 281.2 ps at SS, 224.6 ps at TT, 196.5 ps at FF
+     - 270.1 ps at SS, 215.8 ps at TT, 188.9 ps at FF
    * - Skew of the port registers about that mean, SS
      - 62.5 ps
-     - 41.2 ps (at TT 34.8 ps, at FF 31.9 ps)
+     - 37.6 ps (at TT 32.8 ps, at FF 34.6 ps)
 
 The first four rows are the flow's final check on the extracted block, and the last two the sign-off's clock
-check of run 012. The ``pclk`` tree's mean arrival is 116.8 ps at SS (run 012, sign-off). The Liberty views carry the
-``core_clk`` tree as its minimum and maximum clock tree paths: 231.0 to 340.2 ps in the slow view and 166.3 to
-246.2 ps in the fast view (run 012). They are written without the BUFx8 on the clock pin, and so read lower than
+check of run 015. The ``pclk`` tree's mean arrival is 116.6 ps at SS (run 015, sign-off). The Liberty views carry the
+``core_clk`` tree as its minimum and maximum clock tree paths: 221.2 to 326.2 ps in the slow view and 161.5 to
+239.9 ps in the fast view (run 015). They are written without the BUFx8 on the clock pin, and so read lower than
 the figures above.
 
 Port budgets
@@ -213,10 +215,10 @@ The scan and test pins have a budget of 625 ps against ``core_clk`` in functiona
 ports (``scan_in[15]``, ``scan_out[15]``) 625 ps against ``pclk``. The resets are asynchronous and have no budget.
 Inside the block each reset pin reaches its synchronizer within 1,250 ps.
 
-At sign-off no port path missed setup or hold at any corner in either mode (run 012). The worst port paths in the
+At sign-off no port path missed setup or hold at any corner in either mode (run 015). The worst port paths in the
 functional mode were these (the sign-off's ``timing/func/*/sta.tsv``):
 
-.. list-table:: Port paths with the least slack (run 012, sign-off)
+.. list-table:: Port paths with the least slack (run 015, sign-off)
    :header-rows: 1
    :widths: 28 42 10 20
 
@@ -225,26 +227,26 @@ functional mode were these (the sign-off's ``timing/func/*/sta.tsv``):
      - Corner
      - Slack
    * - Setup, input
-     - ``mesh_rsp_ready`` to ``head_data[44]``
+     - ``sock1_dat_valid`` to ``u_combiner.g_data[1].u_skid.spare_data[72]``
      - SS
-     - +34.9 ps
+     - +13.9 ps
    * - Setup, output
-     - ``u_core_reset.released`` to ``sock2_snp_valid``
+     - ``u_core_reset.released`` to ``sock2_dat_ready``
      - SS
-     - +91.3 ps
+     - +81.9 ps
    * - Hold, input
-     - ``scan_in[14]`` to the scan input of ``mem_wdat_data[36]``, the worst hold path of the block
+     - ``scan_in[15]`` to the scan input of ``apb_prdata[19]``
      - FF
-     - +2.2 ps
+     - +10.7 ps
    * - Hold, output
      - ``sock1_snp_addr[6]`` to its port
      - FF
-     - +40.0 ps
+     - +34.6 ps
 
-The block's worst setup path (+11.5 ps at SS) lies between two of its registers. The scan inputs' hold at FF is
+The block's worst setup path (+11.0 ps at SS) lies between two of its registers. The scan inputs' hold at FF is
 the least margin on any port: it counts from a minimum input delay of 0 ps after the mean clock arrival, so the
-chip's scan inputs must not change earlier than that. Inside the block the least hold slack at FF is +7.5 ps, on the
-path from ``head_data[547]`` (run 012, the sign-off's ``timing/func/FF/hold.rpt``). The block keeps no further hold
+chip's scan inputs must not change earlier than that. Inside the block the least hold slack at FF is +10.1 ps, on
+the scan path from ``u_tracker.g_entry[1].u_entry.tag[14]`` (run 015, the sign-off's ``timing/func/FF/sta.tsv``). The block keeps no further hold
 margin for timing at the chip: if the chip times the block flat, with its own extraction and clock tree, hold inside
 the block can read a few ps worse than the block's own sign-off, and the chip must repair or check it there.
 
@@ -314,23 +316,23 @@ limit to which its sign-off holds it, even though it uses less.
 
    * - Rail
      - Limit
-     - Drop (run 012)
+     - Drop (run 015)
    * - VDD
      - 3%
-     - 1.02% (6.41 mV)
+     - 0.69% (4.33 mV)
    * - VSS
      - 3%
-     - 0.89% (5.61 mV)
+     - 0.93% (5.83 mV)
 
 The analysis used the sign-off workload's activity and added 1.2 mW for each hint macro and 2.5 mW for each data
-macro, 14.6 mW in all. The block's power on that workload is 61.2 mW at SS (run 012). Both rest on the fakeram macros'
-stated power, so they are estimates.
+macro, 14.6 mW in all. The block's power on that workload is 63.5 mW at SS (run 015; run 012: 61.2 mW). Both rest on
+the fakeram macros' stated power, so they are estimates.
 
 Test
 ----
 
-The block has 16 scan chains on ``scan_in`` and ``scan_out``, at most 1,000 flops each (longest 677, run 012). Chain
-15 holds the ``pclk`` domain alone (62 flops, run 012), and no chain changes clock, so the chains need no lockup
+The block has 16 scan chains on ``scan_in`` and ``scan_out``, at most 1,000 flops each (longest 677, run 015). Chain
+15 holds the ``pclk`` domain alone (62 flops, run 015), and no chain changes clock, so the chains need no lockup
 latch. The clock gates pass the clock through their test enable, which is ``scan_en``.
 
 .. list-table::
@@ -360,10 +362,10 @@ Views
 -----
 
 ``make handoff`` writes the views from the finished database into ``build/handoff/knapweed_ha/``, and ``make
-handoff-views`` copies the LEF, Liberty and SDC views into ``views/`` to be committed. The committed views are
-run 012's, written by that target. The flow sorts two parts of them after writing, because their writers order them
-differently in each session: the macros' derate lines in the SDC views and the timing groups of each pin in the
-Liberty views.
+handoff-views`` copies the LEF, Liberty and SDC views into ``views/`` to be committed. The committed views are run
+015's, written by that target; its LEF and SDC views are equal to run 012's. The flow sorts two parts of them after
+writing, because their writers order them differently in each session: the macros' derate lines in the SDC views and
+the timing groups of each pin in the Liberty views.
 
 .. list-table::
    :header-rows: 1

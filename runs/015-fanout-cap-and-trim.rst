@@ -49,7 +49,8 @@ figures are equal to run 012's.
    * - Placement: setup repair to the 54 ps margin
      - 84 cells resized; the worst endpoint at +54.5 ps
      - 1,026 cells resized (788 flavour swaps), 24 buffers; 164 endpoints left under the margin, the worst at
-       +33.3 ps (``u_combiner.g_data[1].u_skid.spare_data``, from ``sock1_dat_valid``)
+       +33.3 ps (``u_combiner.g_data[1].u_skid.spare_data``, from ``sock1_dat_valid``) in the repair's last report,
+       and +27.7 ps (``u_databuf.g_macro[0].data[217]``) after the detailed placement that follows it
    * - Tree: insertion and skew after the balance, placement parasitics
      - 346.4 ps, 52.1 ps
      - 336.6 ps, 50.5 ps (357.8 ps and 50.6 ps in the first start, with the old trim rule)
@@ -193,3 +194,59 @@ Hand-off views
 
 ``make handoff`` and ``make handoff-views`` in the run's checkout wrote new Liberty views at SS and FF (committed in
 c045112); the LEF abstract and both SDC views are equal to the committed ones.
+
+Whole sign-off
+--------------
+
+The checkout was moved to c045112, which commits the new Liberty views, and ``SIGNOFF_RECORD=1 make
+signoff-checks`` ran from 04:22 on this build. The flow's stamps reported every stage unchanged. The sign-off,
+``signoff run signoff/knapweed_ha.toml -j 8 -D database=6_final.odb --record``, ran in the background beside the
+own steps and the CI run of 3bb9b44, from 04:25 to 05:30 (3,934 s), and gave SIGNOFF PASS in both modes, 29 checks
+passed and none open::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed
+    PASS  rebuilt      5 of 5 items passed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  design       14 of 14 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  crossings    5 of 5 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  power        4 of 4 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  sdc          21 of 21 items passed
+    PASS  rtl          6 of 6 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS knapweed_ha: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Its main figures: setup +11.0 ps at SS, +151.9 ps at TT, +215.2 ps at FF, +5,814 ps in shift mode; hold +22.9,
++16.3 and +10.1 ps; worst data slew 288.0 ps at SS, clock slew 43.6 ps at TT; port register skew about the mean
+37.6 ps at SS; IR drop 0.69% on VDD and 0.93% on VSS; power 63.5 mW (run 014: 61.2 mW; the fan-out cap's buffers
+and the tree's changes are not separated in this figure); 763,030 um of wire; coverage 100% of lines and branches;
+mutants 29 of 30 and 20 of 20. The run wrote ``runs/signoff.csv``, which is committed from it.
+
+``make signoff-checks`` ended with 9 steps passed and none failed: hand-off views, four-state, scan shift, the final
+check (clock and SLVT targets), the floorplan, the placed block's gate, the stage slack table and the stage margin
+table.
+

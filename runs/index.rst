@@ -157,8 +157,8 @@ the standard-cell area in um2. A dash means that the stage was not reached.
    * - 015 fan-out cap and clock trim
      - a clean checkout of b1efca0 (fan-out cap at placement), moved to 2dee4ee (clock trim rule) after its first
        start's tree, and to c045112 (its own Liberty views) for the sign-off; RTL and constraints as run 012
-     - finished block; own checks; stage margins met at every stage (92.5%, 100%, 100%); whole sign-off and release
-       run of release 1.2: see the run record
+     - finished block; stage margins met at every stage (92.5%, 100%, 100%); whole sign-off at c045112: SIGNOFF
+       PASS, 29 passed, in 66 minutes; own checks 9 of 9; the run of release 1.2
      - +10.0 finished
      - 0
      - +10.0 at FF finished

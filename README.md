@@ -9,46 +9,47 @@ mesh-stop blocks are meant to take over: a small Tcl library driven by make, on 
 
 ![Routed design](doc/knapweed_ha_routed.png)
 
-The picture is the finished database of run 012, written by `make routed-picture`. Hint macros stand on the west
-side in two rows of two facing pairs, the data macros in the south.
+The picture is the finished database of run 015, written by the command of `make routed-picture`. Hint macros stand
+on the west side in two rows of two facing pairs, the data macros in the south.
 
-The block is signed off. Run 012 built it from a clean clone of e914e81 to GDS in one make call, and the whole
-sign-off on that build (`signoff run signoff/knapweed_ha.toml --record`, at 02a46a4) gave **SIGNOFF PASS** in both
-modes, 29 checks passed and none open, and the release run at 54a8bca (release 1.0) passed too. `runs/signoff.csv` holds the figures of run 014's sign-off, equal to run 012's but for power
-(61.22 mW against 61.20). The clock targets pass on the final
-SPEF (insertion 346.2 ps against 350, skew 72.4 ps against 80). Two of the specification's measured results miss
-their targets and are listed in `signoff/pending`: the layer RC set's correlation (66.6% against 90%) and the stage
-margin after placement (77.5% against 90%). Release 1.0 is recorded under "Release 1.0" below. Run 014 rebuilt the
-same block from a clean checkout, with hand-off views equal to the committed ones, and its whole sign-off at ac3f1e3
-passed again (29 passed), as did the release run of release 1.1 (b7b27ad, 30 passed).
+The block is signed off. Run 015 built it from a clean checkout with an empty build folder (run record "015 Fan-out
+cap and clock trim"), and the whole sign-off on that build, `SIGNOFF_RECORD=1 make signoff-checks` at c045112, gave
+**SIGNOFF PASS** in both modes, 29 checks passed and none open, with all 9 of the project's own checks passing. Its
+figures are in `runs/signoff.csv`. The clock targets pass on the final SPEF (insertion 333.0 ps against 350, skew
+71.9 ps against 80). Of the specification's two measured results, the stage margins meet their target at every stage
+(92.5%, 100% and 100% of the worst 200 endpoints within 40 ps, against 90%), and the layer RC set's correlation
+misses it (66.8% against 90%), which is listed in `signoff/pending` with what limits it. Run 015 is the run of
+release 1.2 (see "Release 1.2" below). Releases 1.0 and 1.1 came from runs 012 and 014, an earlier flow whose
+placement margin missed (77.5%).
 
 ## Targets and results
 
-Figures are from the run record "012 Closing run from a clean checkout" in `runs/`: `make signoff` from a clean
-clone of e914e81 to GDS, the committed views from 3761d13 and the whole sign-off at 02a46a4, in the same build folder
-(neither commit changes a flow stage). Figures are at SS (0.63 V, 100 C) with 5% OCV, 35 ps setup and 8 ps hold uncertainty
-unless a row names another corner or run. "Flow" figures are the flow's own reports; "sign-off" figures are `signoff
-run` on run 012's GDS.
+Figures are from the run record "015 Fan-out cap and clock trim" in `runs/`: a clean clone of b1efca0, moved to
+2dee4ee and built to GDS with `make final` (the session's end stopped the repair route once, and the same build
+folder went on from there), the hand-off views committed in c045112 from that build, and the whole sign-off at
+c045112 in the same build folder (no commit after 2dee4ee changes a flow stage). Figures are at SS (0.63 V, 100 C)
+with 5% OCV, 35 ps setup and 8 ps hold uncertainty unless a row names another corner or run. "Flow" figures are the
+flow's own reports; "sign-off" figures are `signoff run` on run 015's GDS.
 
 | Target | Limit | Result | State |
 |---|---|---|---|
-| Core clock, setup | 1.25 ns | Sign-off reports: worst +11.5 ps at SS, +170.7 ps at TT, +221.3 ps at FF (functional); +5,786 ps in shift mode at SS; no violated path. Flow: +47.2 ps after placement, +36.0 ps after the tree, +7.1 ps at global route, -29.8 ps extracted before repair, +10.6 ps finished and on the final SPEF (final check) | met |
-| Hold | 8 ps uncertainty | Sign-off reports: worst +25.0 ps at SS, +12.4 ps at TT, +2.2 ps at FF, the same in shift mode. Flow: +24.7 ps at SS and +2.5 ps at FF finished | met |
-| Clock insertion delay, with macro clock pins | 350 ps | 346.2 ps on the final SPEF at SS (`make final-check`); 346.4 ps after the tree, 374.4 ps at global route | met, by 3.8 ps |
-| Clock skew, with macro clock pins | 80 ps | 72.4 ps on the final SPEF at SS; 52.1 ps after the tree, 73.8 ps at global route (run 011: 84.3 ps) | met |
-| Slew | 0.32 ns data, 60 ps clock | Sign-off: electrical 13 of 13 (worst data slew 302.5 ps at SS, 300.0 ps at FF), clock slew 38.3 ps at TT. Flow: 44 data pins over 288 ps at SS after the repair | met |
+| Core clock, setup | 1.25 ns | Sign-off reports: worst +11.0 ps at SS, +151.9 ps at TT, +215.2 ps at FF (functional); +5,814 ps in shift mode at SS; no violated path. Flow: +27.7 ps after placement, +34.9 ps after the tree, +7.8 ps at global route, -8.8 ps extracted before repair, +10.0 ps finished and on the final SPEF (final check) | met |
+| Hold | 8 ps uncertainty | Sign-off reports: worst +22.9 ps at SS, +16.3 ps at TT, +10.1 ps at FF, the same in shift mode. Flow: +22.8 ps at SS and +10.0 ps at FF finished | met |
+| Clock insertion delay, with macro clock pins | 350 ps | 333.0 ps on the final SPEF at SS (`make final-check`); 336.6 ps after the tree, 356.6 ps at global route | met, by 17.0 ps |
+| Clock skew, with macro clock pins | 80 ps | 71.9 ps on the final SPEF at SS; 50.5 ps after the tree, 77.9 ps at global route | met |
+| Slew | 0.32 ns data, 60 ps clock | Sign-off: electrical 13 of 13 (worst data slew 288.0 ps at SS, 262.1 ps at FF), clock slew 43.6 ps at TT. Flow: 4 data pins over 288 ps at SS after the repair | met |
 | Function of the finished netlist | equal to the synthesized netlist and the RTL | Sign-off: equivalence 6 of 6, structure 7 of 7, RTL check 6 of 6 (scan_en at 0, scan outputs not compared), gate-level bench 24 of 24 on the synthesized and final netlists from three random starts and all ones. Scan shift through all 16 chains of the final netlist passes | met |
-| Size | about 50,000 cells as placed (first estimate, at depth 40) | corrected plan at depth 32: about 67,500 synthesized and 79,000 finished (the specification's Flip-flops and cells); measured 68,145 synthesized and 79,642 finished | within the corrected plan and under the ceiling of 100,000 |
+| Size | about 50,000 cells as placed (first estimate, at depth 40) | corrected plan at depth 32: about 67,500 synthesized and 79,000 finished (the specification's Flip-flops and cells); measured 68,145 synthesized and 81,215 finished (the fan-out cap adds about 800 buffers) | finished 2.8% over the corrected plan's 79,000, under the ceiling of 100,000 |
 | Tracker depth | 32 to 48 | 32 | the smallest legal depth |
-| Starting utilization | 53% | 53.2% on the frozen outline; 59.1% finished with the macros | met |
+| Starting utilization | 53% | 53.2% on the frozen outline; 59.7% finished with the macros | met |
 | Outline | 1.4 times taller than wide; die area at most 29,560 um2 | die 145.584 x 203.040 um (29,559 um2), core 143.424 x 200.880 um, 1.401 | met, fixed at RTL freeze |
-| SLVT share | at most 35% of cells | 16.3% at synthesis, 11.7% finished | met |
+| SLVT share | at most 35% of cells | 16.3% at synthesis, 12.5% finished | met |
 | Scan | 16 chains of at most 1,000 flops, one for `pclk` | 16 chains, longest 677, `pclk` chain 62, shifted on the final netlist | met |
-| Routing | no overflow, clean DRC | no global route overflow; 0 router violations after the detailed route and after the repair route; 755,074 um of wire, 959,917 vias; sign-off routing 6 of 6 and DRC 3 of 3 (the deck on 63 of 315 windows; markers in 17 rules that stock blocks break too are not judged) | met |
-| Repair route | routes only what the repair touched | 12 touched nets and the 4,774 nets that join a pin away from its access points, 1 h 36 min, no stop | met |
-| Static IR drop | 3% per rail | VDD 1.02% (6.41 mV), VSS 0.89% (5.61 mV), sign-off at 61.2 mW | met |
-| Layer RC set | estimated wire capacitance within 10% of OpenRCX for 90% of nets over 20 um | 66.6% on run 012 (the set was fitted on run 010, where it reads 65.9%; run 011 67.2%); the flow's global route estimate 58.2%; the kit's values 41.3% on run 010 | missed, listed |
-| Stage margins (49, 34, 2 ps) | slack less margin within 40 ps of the final check for 90% of the worst 200 endpoints at each stage | 77.5% after placement, 98.0% after the tree, 93.0% at global route (run 012; margins fitted on runs 007, 009, 010; run 011: 91.0, 90.0, 94.0%) | missed after placement, listed; met after the tree and at global route |
+| Routing | no overflow, clean DRC | no global route overflow; 0 router violations after the detailed route and after the repair route; 763,030 um of wire, 976,669 vias; sign-off routing 6 of 6 and DRC 3 of 3 (the deck on 63 of 315 windows; markers in 16 rules that stock blocks break too are not judged) | met |
+| Repair route | routes only what the repair touched | 14 touched nets and the 4,997 nets that join a pin away from its access points, 1 h 31 min, no stop | met |
+| Static IR drop | 3% per rail | VDD 0.69% (4.33 mV), VSS 0.93% (5.83 mV), sign-off at 63.5 mW | met |
+| Layer RC set | estimated wire capacitance within 10% of OpenRCX for 90% of nets over 20 um | 66.8% on run 015 (the set was fitted on run 010, where it reads 65.9%; run 012 66.6%); the flow's global route estimate 57.6%; the kit's values 41.3% on run 010 | missed, listed |
+| Stage margins (49, 34, 2 ps) | slack less margin within 40 ps of the final check for 90% of the worst 200 endpoints at each stage | 92.5% after placement, 100% after the tree, 100% at global route (run 015; margins fitted on runs 007, 009, 010; run 012: 77.5, 98.0, 93.0%) | met |
 | cycles per line | at most 2.0 | 2.0 | met |
 | cycles per request, peak | at most 1.0 | 1.0 | met |
 | Memory latency | at most 4 | 3 | met |
@@ -56,7 +57,7 @@ run` on run 012's GDS.
 | Coverage | 90% of lines and branches | 100% of lines (800), 100% of branches (357) | met |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | met |
 
-The throughput and latency rows come from the bench's workload run, in the sign-off of run 012 and in CI. The first
+The throughput and latency rows come from the bench's workload run, in the sign-off of run 015 and in CI. The first
 size estimate assumed 40 entries and about 120 bits each; a tracker entry costs about 1,200 cells and the part that
 does not scale with depth about 29,000, so no legal depth reaches 50,000, and the specification now plans the size
 from the measured parts.
@@ -82,27 +83,33 @@ synthesis keeps the same 10,203 flip-flops, but ABC's mapping moved with the cha
 and 012 against 67,236 in run 010. The outline stays fixed: `FROZEN_CORE_SIZE` in the floorplan settings holds the
 core of run 005, 143.424 by 200.880 um. A later RTL change needs a reason from a report, a review or a failing test.
 
-## Since release 1.1
+## Release 1.2
 
-The flow at the head of the repository differs from release 1.1's in two places, each aimed at a miss or a thin
-margin of run 014 and each built in run 015 (run record "015 Fan-out cap and clock trim"), which has not been signed
-off:
+Release 1.2 is run 015's block, built by a flow that differs from release 1.1's in two places, each aimed at a miss
+or a thin margin of run 014 (run record "015 Fan-out cap and clock trim"):
 
 - Placement caps the fan-out of every signal net at 32 loads, but the scan enable's, so that repair_design splits a
   larger net into a buffer tree (`PLACE_MAX_FANOUT`, `flow/lib/place_resize.tcl`). On run 014 the placement estimate
   of a net's load slew fell short of the extracted one by a median of 11 ps at 17 to 31 loads and 44 ps above 63
   (`make fanout-slew`, `runs/014-fanout-slew.csv`), and the worst misses of the stage margin after placement ran
-  through nets of 80 and 96 loads. This is the second attempt at that margin.
+  through nets of 80 and 96 loads. This second attempt at that margin meets the target: 92.5% after placement on run
+  015, where run 014 gave 77.5%, and the paths from `sock1_dat_valid` went from 0 of 24 within 40 ps to 39 of 39.
+  On nets of 32 to 47 loads the load slew after extraction now exceeds the estimate by a median of 9.9 ps (run 014:
+  22.7 ps; `runs/015-fanout-slew.csv`).
 - The clock balance's trim takes out a balance buffer while the spread of arrivals grows by no more than half of
   what the latest sink gains (`flow/lib/clock_balance.tcl`). The old rule kept every sink at or after the earliest
   and so left in the register tree's root delay buffer: run 015's first start had 357.8 ps of insertion after the
-  tree, against 350, and the new rule gave 336.6 ps on the same placement, with skew 50.5 ps.
+  tree, against 350, and the new rule gave 336.6 ps on the same placement, with skew 50.5 ps. The finished block
+  reads 333.0 ps and 71.9 ps (run 014: 346.2 and 72.4).
 
-Run 015 built both from a clean checkout to the repair on the extracted route: no global route overflow, 0 router
-violations, setup -8.8 ps on the extracted route before its repair (run 014: -29.8 ps), and the tree's 336.6 ps of
-insertion. Its repair route had not finished when this session's time for runs ended, so its finished block, own
-checks, stage margins and sign-off are not measured yet; `make final` in the same build folder goes on from there.
-Release 1.1's block, views and figures above are unchanged by this: they come from the flow of b7b27ad.
+Run 015 was a clean clone of b1efca0 with an empty build folder. It was stopped once after its tree to mend the trim
+rule, moved to 2dee4ee, and went on; a session's end then stopped its repair route, and the next session's `make
+final` in the same checkout went on from the repair. The checkout was moved to c045112, which commits the new Liberty
+views that `make handoff` wrote from it (its LEF and SDC views came out equal to the committed ones), and
+`SIGNOFF_RECORD=1 make signoff-checks` there gave **SIGNOFF PASS**, 29 passed and none open, in 66 minutes, with the
+9 own steps passing, and wrote `runs/signoff.csv`. No commit after 2dee4ee changes a flow stage input, and the
+flow's stamps, which hash every stage's inputs, reported each stage unchanged. So the release is `make signoff` but
+for its first step and for the stops between starts.
 
 ## Release 1.1
 
@@ -119,7 +126,7 @@ Release 1.0 is commit 54a8bca. Its release run, `signoff run signoff/knapweed_ha
 database=6_final.odb` on run 012's build folder, gave **SIGNOFF PASS** (30 passed, none open) from 08:12 to 11:35,
 and its record check found all 19 main figures within 2% of `runs/signoff.csv`, which run 012's sign-off wrote (run
 record "013 Release 1.0"). The own rows in `signoff/pending` (layer RC set, placement stage margin) are the
-project's own targets, which the sign-off does not judge; both stay open.
+project's own targets, which the sign-off does not judge; both stayed open in releases 1.0 and 1.1.
 
 Run 014 rebuilt the block from a clean checkout with an empty build folder (run record "014 Clean checkout to
 sign-off"). Synthesis (but for the checkout's path in source attributes), floorplan, placement and the clock tree came
@@ -128,42 +135,37 @@ detailed route's DEF is equal byte for byte; the final netlist, the SPEF (but fo
 slack at every endpoint are equal; and `make handoff` wrote a LEF, two Liberty views and two SDC files equal byte for
 byte to the committed ones in `views/`, which the sign-off's `rebuilt` check confirmed (5 of 5). Its whole sign-off,
 `SIGNOFF_RECORD=1 make signoff-checks` at ac3f1e3, gave **SIGNOFF PASS** with 29 checks passed and figures equal to
-run 012's but for power (61.22 mW, from the testbench's new stimulus), and wrote the committed `runs/signoff.csv`.
+run 012's but for power (61.22 mW, from the testbench's new stimulus), and wrote `runs/signoff.csv` as release 1.1
+holds it.
 
 ## What is open
 
 Each miss stands in `signoff/pending` with its figure.
 
-- Layer RC set: 66.6% of nets within 10% on run 012 against 90%. One value per layer cannot follow the share of
-  coupling in a net's capacitance. The kit's values (41.3%), a fit to the least absolute error (committed) and a
-  search for the largest share within 10% (67.6% on run 010, not committed) all stop well short.
-- Stage margin after placement: 77.5% of the worst 200 endpoints within 40 ps on run 012 against 90% (run 011:
-  91.0%). The excess at placement spreads over more than 100 ps on this run, so no single margin reaches 90% (the
-  best, 68 ps, gives 89.0%). Split by where each path starts (`make margin-paths`, `runs/012-margin-paths.csv`), the
-  124 register paths meet the target at placement (94.4%), and the misses lie on the paths from three input ports,
-  above all the 24 from `sock1_dat_valid` (none within 40 ps; median miss +67.7 ps), whose capturing registers are
-  clocked 33 ps before the port budgets' reference register and whose fan-out buffer's routed wire placement does not
-  see. The clock balance, which an earlier reading blamed, does not explain it (correlation of miss and skew -0.16 on
-  the register paths). The tree and global route meet the target. Read in full on run 014, the worst of those paths lose 53 ps to the routed wire of a
-  96-load net that placement estimated at 21 ps, and 72 ps to the clock, which placement sees as ideal. The second
-  attempt, a fan-out cap at placement, is built in run 015 to the repair route and not yet measured.
-- Run 012 was not `make signoff` alone: its sign-off ran at 02a46a4, after the first start failed the `rebuilt`
-  check on run 011's views and on two view writers whose order changes by session, and a second start was stopped by
-  the end of a session. Run 014 rebuilt the same block from a clean checkout, its views equal the committed ones
-  byte for byte, and `SIGNOFF_RECORD=1 make signoff-checks` at ac3f1e3 gave SIGNOFF PASS (29 passed) and 8 of 9 own
-  checks, the listed stage margin failing (run record "014 Clean checkout to sign-off"). That is `make signoff` but
-  for its first step, which empties the build folder: the folder began empty, but the checkout was moved forward
-  twice between starts, with no flow stage input changed.
+- Layer RC set: 66.8% of nets within 10% on run 015 against 90% (run 012: 66.6%). One value per layer cannot follow
+  the share of coupling in a net's capacitance. The kit's values (41.3%), a fit to the least absolute error
+  (committed) and a search for the largest share within 10% (67.6% on run 010, not committed) all stop well short.
+- Run 015 was not `make signoff` in one call: it was stopped once after its tree to mend the clock trim, and once by
+  a session's end in its repair route, and its checkout was moved forward between starts, with no flow stage input
+  changed after 2dee4ee (see "Release 1.2"). Runs 012 and 014 were built the same way, each with a caveat of its own
+  in its run record.
 
 Known weaknesses:
-- Hold at FF has little room: +2.2 ps on the scan inputs (a minimum input delay of 0 ps) and +7.5 ps inside the
-  block (run 012). The block keeps no margin for a chip that times it flat, where hold inside a block can read a
-  few ps worse (see "Knapweed-HA integration", Port budgets).
-- Insertion passed by 3.8 ps only in release 1.1 (run 012). The balance pads early branches up to the latest
-  register, so insertion is set by the latest register of the unpadded tree, and global route read it 28 ps late
-  (374.4 ps) before extraction. The new trim (see "Since release 1.1") takes 21 ps off run 015's tree; the latest
-  register there still sits behind a leaf buffer 121 um from its branch buffer, which the tree builder placed across
-  the hint macros, and no nearer branch of the register tree stands within half that distance.
+- Hold at FF has little room: +10.1 ps inside the block and +10.7 ps on the scan inputs (a minimum input delay of
+  0 ps), run 015 (run 012: +7.5 and +2.2 ps). The block keeps no margin for a chip that times it flat, where hold
+  inside a block can read a few ps worse (see "Knapweed-HA integration", Port budgets).
+- Clock insertion has 17.0 ps of room on the finished block (333.0 ps, run 015), but global route read it 23.6 ps
+  later (356.6 ps) and the skew at 77.9 ps against 80, so a flow change that moves the clock wires can cross either
+  limit before extraction says so. A trial flow run with only placement changed (the model below) read 372.0 ps and
+  93.7 ps at global route on the same tree. The latest register sits behind a leaf buffer 121 um from its branch
+  buffer, which the tree builder placed across the hint macros, and no nearer branch of the register tree stands
+  within half that distance.
+- The stage margin after placement meets its target on run 015 by 5 endpoints (185 of 200 against 180). The 15
+  misses are the enables of six tracker clock gates (+132 to +173 ps), whose clock pins placement times as ideal
+  while the tree clocks each gate some 117 ps before the registers, and nine data registers of the second data
+  macro (+43 to +64 ps), whose paths cross between gated branches of the tree with some 55 ps of skew. A placement
+  clock model for the gates, tried on run 015 and run 014 and not committed, did not carry from one run to the
+  other (run record "015 Fan-out cap and clock trim"). A change to the tree or to the gating may break the target.
 - One mutant survives the mutant check: bit 1 of a tracker entry's `hint_bits` held at 1 on the hold path of the
   lookup load. `formal/entry_hint.py` (`make formal`, in CI) proves on one entry, beside a copy with the mutant, that
   every output agrees and that the bits agree wherever the tracker reads them. The proof assumes the rules by which
@@ -171,7 +173,7 @@ Known weaknesses:
   proven, and the sign-off still counts the mutant as a survivor.
 - The clock balance after the tree (`clock_balance.tcl`) is tuned on placement parasitics and finds the tree
   builder's balance buffers by their `delaybuf_*` names. Each pad buffer also loads the branch above it, so the
-  balance stops at 55 ps of skew. On the final SPEF of run 012 the skew was 72.4 ps.
+  balance stops at 55 ps of skew. On the final SPEF of run 015 the skew was 71.9 ps (run 012: 72.4 ps).
 - The hand-off views are compared as text or figure by figure with each new build. Two writers order their output by
   session (`write_sdc` the macros' derate lines, `write_timing_model` a pin's arcs to two clocks), and the flow sorts
   both after writing. Another such order would fail the `rebuilt` check on an unchanged block.
@@ -225,9 +227,9 @@ the floorplan and scan check (`make check-floorplan`); and the bad-input cases o
 clock insertion and skew check and the floorplan check (`make own-cases`: a shuffled, an unclosed and an unreadable
 Liberty file, arrivals written by hand with a late register, an unreadable line and a missing macro pin, and copies
 of the placed block with a hint macro turned and the clock pin moved). It prints `N passed, N failed` at the end. On a clean clone
-of 397196c, started by `env -i` with only `PATH` and an empty `HOME` (so without `FLOW_HOME` in the environment), at
-the lowest priority beside the placement and clock tree of a flow run at six threads, it gave 12 passed, 0 failed in
-22 minutes (1,307 s); the flow through placement took most of it (1,191 s). Before 24a1097 the testbench compiled
+of 3bb9b44, started by `env -i` with only `PATH` and an empty `HOME` (so without `FLOW_HOME` in the environment),
+beside run 015's whole sign-off at eight threads, it gave 12 passed, 0 failed in 21 minutes (1,264 s); the flow
+through placement took most of it (1,088 s). Before 24a1097 the testbench compiled
 into one C++ function of 128,000 lines, which took half an hour, and CI took 72 minutes.
 
 | Target | What it does |
