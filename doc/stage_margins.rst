@@ -257,7 +257,7 @@ endpoint tables and its final check (``runs/012-stage-margins.csv``):
 The tree and global route meet the target, and placement misses it. The worst 200 endpoints at sign-off lie from
 10.6 to 40.9 ps, and their excess at placement spreads from 20.2 to 127.7 ps, with one at 206.5 ps. That spread is
 wider than the 80 ps window, so no single margin serves: on this run the best one (68 ps) would give 89.0%. The
-miss is listed.
+miss was listed until run 015 met the target.
 
 By path class
 ~~~~~~~~~~~~~

@@ -250,3 +250,17 @@ mutants 29 of 30 and 20 of 20. The run wrote ``runs/signoff.csv``, which is comm
 check (clock and SLVT targets), the floorplan, the placed block's gate, the stage slack table and the stage margin
 table.
 
+Release run
+-----------
+
+``signoff run signoff/knapweed_ha.toml --release -j 8 -D database=6_final.odb --out build/signoff/release`` ran at
+fab3725 (release 1.2) on this build from 05:48 to 07:07 (about 4,770 s), beside a CI run of fab3725 (12 passed,
+0 failed, 1,559 s). fab3725 commits this run's ``runs/signoff.csv``, which the record check compares against;
+between c045112 and fab3725 only records, documents, the README and the header line of the fan-out table's
+generator changed. It gave SIGNOFF PASS, 30 checks passed
+and none open, with the same figures as the sign-off above, and the record check found all 19 main figures within
+2%::
+
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS knapweed_ha: 30 passed; not applicable: frozen, antenna, levels, faults
+

@@ -158,7 +158,7 @@ the standard-cell area in um2. A dash means that the stage was not reached.
      - a clean checkout of b1efca0 (fan-out cap at placement), moved to 2dee4ee (clock trim rule) after its first
        start's tree, and to c045112 (its own Liberty views) for the sign-off; RTL and constraints as run 012
      - finished block; stage margins met at every stage (92.5%, 100%, 100%); whole sign-off at c045112: SIGNOFF
-       PASS, 29 passed, in 66 minutes; own checks 9 of 9; the run of release 1.2
+       PASS, 29 passed, in 66 minutes; own checks 9 of 9; release run at fab3725 (release 1.2): SIGNOFF PASS, 30 passed, record 19 of 19
      - +10.0 finished
      - 0
      - +10.0 at FF finished

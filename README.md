@@ -14,12 +14,12 @@ on the west side in two rows of two facing pairs, the data macros in the south.
 
 The block is signed off. Run 015 built it from a clean checkout with an empty build folder (run record "015 Fan-out
 cap and clock trim"), and the whole sign-off on that build, `SIGNOFF_RECORD=1 make signoff-checks` at c045112, gave
-**SIGNOFF PASS** in both modes, 29 checks passed and none open, with all 9 of the project's own checks passing. Its
-figures are in `runs/signoff.csv`. The clock targets pass on the final SPEF (insertion 333.0 ps against 350, skew
+**SIGNOFF PASS** in both modes, 29 checks passed and none open, and all 9 of its own steps passed (the layer RC
+check, which `make layer-rc` runs apart, fails as listed below). Its figures are in `runs/signoff.csv`. The clock targets pass on the final SPEF (insertion 333.0 ps against 350, skew
 71.9 ps against 80). Of the specification's two measured results, the stage margins meet their target at every stage
 (92.5%, 100% and 100% of the worst 200 endpoints within 40 ps, against 90%), and the layer RC set's correlation
 misses it (66.8% against 90%), which is listed in `signoff/pending` with what limits it. Run 015 is the run of
-release 1.2 (see "Release 1.2" below). Releases 1.0 and 1.1 came from runs 012 and 014, an earlier flow whose
+release 1.2, commit fab3725, whose release run passed too (30 passed; see "Release 1.2" below). Releases 1.0 and 1.1 came from runs 012 and 014, an earlier flow whose
 placement margin missed (77.5%).
 
 ## Targets and results
@@ -101,6 +101,12 @@ or a thin margin of run 014 (run record "015 Fan-out cap and clock trim"):
   and so left in the register tree's root delay buffer: run 015's first start had 357.8 ps of insertion after the
   tree, against 350, and the new rule gave 336.6 ps on the same placement, with skew 50.5 ps. The finished block
   reads 333.0 ps and 71.9 ps (run 014: 346.2 and 72.4).
+
+Release 1.2 is commit fab3725. Its release run, `signoff run signoff/knapweed_ha.toml --release -j 8 -D
+database=6_final.odb` on run 015's build, gave **SIGNOFF PASS** (30 passed, none open) from 05:48 to 07:07 on
+2026-12-27, and its record check found all 19 main figures within 2% of `runs/signoff.csv`, which run 015's sign-off
+wrote. The layer RC row in `signoff/pending` is the project's own target, which the sign-off does not judge, and
+stays open.
 
 Run 015 was a clean clone of b1efca0 with an empty build folder. It was stopped once after its tree to mend the trim
 rule, moved to 2dee4ee, and went on; a session's end then stopped its repair route, and the next session's `make
