@@ -20,6 +20,8 @@ module ha_mesh_out
   // Lines waiting in the buffer or in a socket's buffer, and writeback acknowledges
   input  logic [DEPTH-1:0]                line_ready,
   input  logic [DEPTH-1:0]                line_paired,
+  input  logic [DEPTH-1:0]                pair_now,
+  input  logic [DEPTH-1:0]                memory_now,
   input  logic [63:0]                     writeback,
   output logic [HTID_W-1:0]               header_htid,
   input  logic [SRC_W-1:0]                header_dst,
@@ -35,6 +37,9 @@ module ha_mesh_out
   output logic [HTID_W-1:0]               read_slot,
   input  logic [1:0]                      read_grant,
   input  logic [1:0][DATA_W-1:0]          read_data,
+  input  logic [1:0]                      held_valid,
+  input  logic [1:0][HTID_W-1:0]          held_slot,
+  input  logic [1:0][DATA_W-1:0]          held_data,
 
   // Acknowledges
   input  logic                            mesh_ack_valid,
@@ -82,7 +87,14 @@ module ha_mesh_out
   logic                   take;
   logic                   finish;
   logic                   start_line;
+  logic [DEPTH-1:0]       ready;
   logic [DEPTH-1:0]       later_ready;
+  logic [1:0]             pick_kind;
+  logic                   current_valid;
+  logic [1:0]             current_kind;
+  logic [HTID_W-1:0]      current_htid;
+  logic                   current_beat;
+  logic [1:0]             held_match;
   logic [HTID_W-1:0]      first_htid;
   logic [HTID_W-1:0]      later_htid;
   logic [HTID_W-1:0]      line_pick_htid;
@@ -92,22 +104,8 @@ module ha_mesh_out
 
   assign load_enable = ~out_valid | mesh_rsp_ready;
 
-  // Offer the next beat of the line in progress, from the buffer or from its socket's head
-  always_comb begin
-    for (int k = 0; k < 3; k++) begin
-      socket_match[k] = socket_useful[k] & (socket_htid[k] == line_htid) & (socket_beat[k] == line_beat);
-    end
-    case (line_kind)
-      KIND_BUFFER: offer = line_valid & read_valid & (read_beat == line_beat);
-      KIND_SOCKET: offer = line_valid & (|socket_match);
-      default: offer = line_valid;
-    endcase
-  end
-
-  assign take = offer & load_enable;
-  assign finish = take & ((line_kind == KIND_ACK) | line_beat);
-  assign socket_hold = (line_valid && (line_kind == KIND_SOCKET)) ? socket_match : '0;
-  assign socket_take = load_enable ? socket_hold : '0;
+  // Take a memory line on its beat 1 only when idle, since its beat 0 is then still in a write register
+  assign ready = line_ready | pair_now | (line_valid ? '0 : memory_now);
 
   // Pick the first ready line after the one started last, else the first ready line, so that a ready line waits for
   // one round at most
@@ -115,8 +113,8 @@ module ha_mesh_out
     first_htid = '0;
     later_htid = '0;
     for (int i = DEPTH - 1; i >= 0; i--) begin
-      later_ready[i] = line_ready[i] & (HTID_W'(i) > line_htid);
-      if (line_ready[i]) begin
+      later_ready[i] = ready[i] & (HTID_W'(i) > line_htid);
+      if (ready[i]) begin
         first_htid = HTID_W'(i);
       end
       if (later_ready[i]) begin
@@ -126,10 +124,59 @@ module ha_mesh_out
     line_pick_htid = (|later_ready) ? later_htid : first_htid;
   end
 
+  always_comb begin
+    if (writeback[line_pick_htid]) begin
+      pick_kind = KIND_ACK;
+    end else if (line_paired[line_pick_htid[INDEX_W-1:0]] || pair_now[line_pick_htid[INDEX_W-1:0]]) begin
+      pick_kind = KIND_SOCKET;
+    end else begin
+      pick_kind = KIND_BUFFER;
+    end
+  end
+
   // Start a line from idle or at the end of a line
-  assign start_line = (~line_valid | finish) & (|line_ready);
+  assign start_line = (~line_valid | finish) & (|ready);
   assign response_start_valid = start_line;
   assign response_start_htid = line_pick_htid;
+
+  // Serve the line in progress, or from idle the line that starts, so that a line complete in this cycle loads its
+  // beat 0 at once
+  assign current_valid = line_valid | start_line;
+  assign current_kind = line_valid ? line_kind : pick_kind;
+  assign current_htid = line_valid ? line_htid : line_pick_htid;
+  assign current_beat = line_valid & line_beat;
+
+  // Offer the next beat of the current line, from a buffer write register, a buffer read or its socket's head. An
+  // acknowledge leaves the cycle after its start.
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      held_match[b] = held_valid[b] & (held_slot[b] == current_htid);
+    end
+    for (int k = 0; k < 3; k++) begin
+      socket_match[k] = socket_useful[k] & (socket_htid[k] == current_htid) & (socket_beat[k] == current_beat);
+    end
+    case (current_kind)
+      KIND_BUFFER: offer = current_valid & (held_match[current_beat]
+                                            | (line_valid & read_valid & (read_beat == line_beat)));
+      KIND_SOCKET: offer = current_valid & (|socket_match);
+      default: offer = line_valid;
+    endcase
+  end
+
+  assign take = offer & load_enable;
+  assign finish = take & ((current_kind == KIND_ACK) | current_beat);
+
+  // Hold a socket's head for the line in progress. The combiner already holds a complete pair.
+  always_comb begin
+    socket_hold = '0;
+    if (line_valid && (line_kind == KIND_SOCKET)) begin
+      for (int k = 0; k < 3; k++) begin
+        socket_hold[k] = socket_useful[k] & (socket_htid[k] == line_htid) & (socket_beat[k] == line_beat);
+      end
+    end
+  end
+
+  assign socket_take = (take && (current_kind == KIND_SOCKET)) ? socket_match : '0;
 
   // Step the line state
   always_ff @(posedge clk) begin
@@ -140,15 +187,9 @@ module ha_mesh_out
       line_beat <= 1'b0;
     end else if (start_line) begin
       line_valid <= 1'b1;
-      if (writeback[line_pick_htid]) begin
-        line_kind <= KIND_ACK;
-      end else if (line_paired[line_pick_htid[INDEX_W-1:0]]) begin
-        line_kind <= KIND_SOCKET;
-      end else begin
-        line_kind <= KIND_BUFFER;
-      end
+      line_kind <= pick_kind;
       line_htid <= line_pick_htid;
-      line_beat <= 1'b0;
+      line_beat <= ~line_valid & take;
     end else if (finish) begin
       line_valid <= 1'b0;
     end else if (take) begin
@@ -156,15 +197,20 @@ module ha_mesh_out
     end
   end
 
-  // Read the beat needed in the next cycle, again if the mesh did not take it
+  // Read the beat needed in the next cycle, again if the mesh did not take it. A line taken on its memory beat 1
+  // reads nothing at its start, since that beat has not reached its write register yet.
   assign next_beat = line_beat | take;
 
   always_comb begin
     read_request = '0;
     read_slot = line_htid;
-    if (start_line && !writeback[line_pick_htid] && !line_paired[line_pick_htid[INDEX_W-1:0]]) begin
-      read_request[0] = 1'b1;
+    if (start_line && (pick_kind == KIND_BUFFER)) begin
       read_slot = line_pick_htid;
+      if (line_valid || !take) begin
+        read_request[0] = 1'b1;
+      end else begin
+        read_request[1] = line_ready[line_pick_htid[INDEX_W-1:0]];
+      end
     end else if (line_valid && (line_kind == KIND_BUFFER) && !finish) begin
       read_request[next_beat] = 1'b1;
     end
@@ -181,13 +227,13 @@ module ha_mesh_out
   end
 
   // Select the beat for the output register
-  assign header_htid = line_htid;
+  assign header_htid = current_htid;
 
   always_comb begin
     send_data = '0;
-    if (line_kind == KIND_BUFFER) begin
-      send_data = read_data[read_beat];
-    end else if (line_kind == KIND_SOCKET) begin
+    if (current_kind == KIND_BUFFER) begin
+      send_data = held_match[current_beat] ? held_data[current_beat] : read_data[read_beat];
+    end else if (current_kind == KIND_SOCKET) begin
       for (int k = 0; k < 3; k++) begin
         if (socket_match[k]) begin
           send_data = socket_data[k];
@@ -220,22 +266,22 @@ module ha_mesh_out
       mesh_rsp_opcode <= RSP_DATA_S;
       mesh_rsp_beat <= 1'b0;
     end else if (load_enable) begin
-      if (!line_beat) begin
-        mesh_rsp_opcode <= header_opcode;
+      if (!current_beat) begin
+        mesh_rsp_opcode <= (current_kind == KIND_SOCKET) ? RSP_DATA_M : header_opcode;
       end
-      mesh_rsp_beat <= line_beat;
+      mesh_rsp_beat <= current_beat;
     end
   end
 
   always_ff @(posedge out_clk) begin
     if (load_enable) begin
-      if (!line_beat) begin
+      if (!current_beat) begin
         mesh_rsp_dst <= header_dst;
         mesh_rsp_tag <= header_tag;
         mesh_rsp_htid <= header_htid;
       end
       mesh_rsp_data <= send_data;
-      out_last <= line_beat | (line_kind == KIND_ACK);
+      out_last <= current_beat | (current_kind == KIND_ACK);
     end
   end
 

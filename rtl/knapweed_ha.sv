@@ -213,6 +213,8 @@ module knapweed_ha
   logic [SOURCES-1:0][HTID_W-1:0]      data_htid;
   logic [SOURCES-1:0]                  data_beat;
   logic [2:0]                          pair_valid;
+  logic [2:0]                          pair_head;
+  logic                                memory_second;
   logic [2:0]                          socket_useful;
   logic [2:0][HTID_W-1:0]              socket_htid;
   logic [2:0]                          socket_beat;
@@ -231,6 +233,7 @@ module knapweed_ha
   logic [1:0][DATA_W-1:0]              write_data;
   logic [1:0]                          pending_valid;
   logic [1:0][HTID_W-1:0]              pending_slot;
+  logic [1:0][DATA_W-1:0]              pending_data;
   logic [1:0]                          commit_valid;
   logic [1:0][HTID_W-1:0]              commit_slot;
   logic [1:0]                          commit_forward;
@@ -280,6 +283,8 @@ module knapweed_ha
   logic [63:0]                         write_ack_expect;
   logic [DEPTH-1:0]                    line_ready;
   logic [DEPTH-1:0]                    line_paired;
+  logic [DEPTH-1:0]                    pair_now;
+  logic [DEPTH-1:0]                    memory_now;
   logic [DEPTH-1:0]                    write_data_ready;
 
   // APB crossing
@@ -425,6 +430,8 @@ module knapweed_ha
     .data_htid              (data_htid),
     .data_beat              (data_beat),
     .pair_valid             (pair_valid),
+    .pair_head              (pair_head),
+    .memory_second          (memory_second),
     .commit_valid           (commit_valid),
     .commit_htid            (commit_slot),
     .commit_forward         (commit_forward),
@@ -470,6 +477,8 @@ module knapweed_ha
     .write_ack_expect       (write_ack_expect),
     .line_ready             (line_ready),
     .line_paired            (line_paired),
+    .pair_now               (pair_now),
+    .memory_now             (memory_now),
     .write_data_ready       (write_data_ready)
   );
 
@@ -623,6 +632,8 @@ module knapweed_ha
     .data_htid           (data_htid),
     .data_beat           (data_beat),
     .pair_valid          (pair_valid),
+    .pair_head           (pair_head),
+    .memory_second       (memory_second),
     .socket_useful       (socket_useful),
     .socket_htid         (socket_htid),
     .socket_beat         (socket_beat),
@@ -651,6 +662,7 @@ module knapweed_ha
     .write_free      (write_free),
     .pending_valid   (pending_valid),
     .pending_slot    (pending_slot),
+    .pending_data    (pending_data),
     .commit_valid    (commit_valid),
     .commit_slot     (commit_slot),
     .commit_forward  (commit_forward),
@@ -679,6 +691,8 @@ module knapweed_ha
     .socket_hold          (socket_hold),
     .line_ready           (line_ready),
     .line_paired          (line_paired),
+    .pair_now             (pair_now),
+    .memory_now           (memory_now),
     .writeback            (writeback),
     .header_htid          (header_htid),
     .header_dst           (header_dst),
@@ -692,6 +706,9 @@ module knapweed_ha
     .read_slot            (mesh_slot),
     .read_grant           (mesh_grant),
     .read_data            (buffer_data),
+    .held_valid           (pending_valid),
+    .held_slot            (pending_slot),
+    .held_data            (pending_data),
     .mesh_ack_valid       (mesh_ack_valid),
     .mesh_ack_ready       (mesh_ack_ready),
     .mesh_ack_htid        (mesh_ack_htid),
