@@ -190,7 +190,7 @@ Knapweed-HA interface alone, by working cases by hand. Nothing was run in that r
        block.
      - Medium
      - None in the design, since every open entry needs its snoops answered. The interface's row on snoops to one
-       socket now says that the block accepts no request once every entry owes that socket a snoop.
+       socket now says that the tracker stays full once every entry owes that socket a snoop.
      - ``+test=snoop_issue`` (a held link with free entries left).
    * - R21. Late forwarded line through the buffer costs three accesses
      - Memory data is written, and the forwarded line then arrives while an earlier line from the same socket still
@@ -208,10 +208,11 @@ Knapweed-HA interface alone, by working cases by hand. Nothing was run in that r
      - ``+test=workload`` (18-cycle memory latency).
    * - R23. Write data order against write commands
      - Two writes' commands go out in one order and their data in the other. A controller that pairs data with
-       commands by order writes the wrong line, and one that waits for data before it takes the command stalls.
+       commands by order writes the wrong line.
      - Medium
-     - None in the design: every data beat carries its ``htid``. The interface now says that write data may leave in
-       another order than the commands and that the controller must take a command without waiting for its data.
+     - None in the design: every data beat carries its ``htid``. The interface now says that the order between a
+       write's command and its data is free, and that the data of several writes may leave in another order than
+       their commands.
      - Not tested. The bench's memory model matches data by ``htid``.
    * - R24. Response bound exceeded by a memory beat that waits for its write register
      - A read's last memory beat waits five cycles for its buffer write register while other responses start, and

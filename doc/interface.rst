@@ -307,12 +307,12 @@ Requests that meet
        ``TRACKER_DEPTH`` + 2 other responses start on ``mesh_rsp`` ahead of it.
    * - Snoops for several entries to one socket
      - Sent in activation order. A stall on one link delays only the snoops to that socket. Once every entry owes
-       that socket a snoop, the block accepts no new request until the link moves.
+       that socket a snoop, the tracker stays full until the link moves.
    * - Memory commands for several entries
      - Reads are sent in activation order. A write is sent once its pull has returned both data beats, so the order
-       between a write and the reads of other lines is free. Write data follows its own command, but the data of
-       several writes may leave in another order than their commands. Each beat carries its ``htid``, and the memory
-       controller must accept a write command without waiting for its data.
+       between a write and the reads of other lines is free. The order between a write's command and its data is
+       free, and the data of several writes may leave in another order than their commands. Each beat carries its
+       ``htid``.
    * - An acknowledge and a request for the same line in one cycle
      - The request is accepted and waits behind the entry; the acknowledge then lets the entry close (once its other
        conditions hold), and the request activates in the following cycle.
