@@ -192,10 +192,12 @@ module ha_tracker
     logic [2:0] forward_beat;
     logic [2:0] pair_accept;
     logic [2:0] pair_arrived;
+    logic [2:0] forward_expected;
     logic [1:0] buffer_commit;
     logic       write_pending;
 
     assign line_bit[i] = entry_addr[i][0];
+    assign forward_expected = {entry_forward_expect[2][i], entry_forward_expect[1][i], entry_forward_expect[0][i]};
     assign socket[i] = src[i][9:8];
 
     always_comb begin
@@ -205,7 +207,7 @@ module ha_tracker
         forward_accept[k] = data_valid[k] && (data_htid[k] == HTID_W'(i));
         forward_beat[k] = data_beat[k];
         pair_accept[k] = pair_valid[k] && (data_htid[k] == HTID_W'(i));
-        pair_arrived[k] = pair_head[k] && (data_htid[k] == HTID_W'(i)) && entry_forward_expect[k][i];
+        pair_arrived[k] = pair_head[k] && (data_htid[k] == HTID_W'(i)) && forward_expected[k];
       end
       for (int b = 0; b < 2; b++) begin
         buffer_commit[b] = commit_valid[b] && (commit_htid[b] == HTID_W'(i));
