@@ -47,7 +47,7 @@
       "+test=reset_start +start=apb +seed=10 +verilator+rand+reset+2",
       "+test=reset_sweep +seed=11",
       "+test=backpressure +seed=12",
-      "+test=writeback_queue,response_start,fairness,core_reset_read,snoop_issue +seed=14"
+      "+test=writeback_queue,response_start,fairness,core_reset_read,snoop_issue,response_edges +seed=14"
     ]
   },
   "spec": "doc/interface.rst",

@@ -219,6 +219,7 @@ package ha_ref_model_pkg;
     longint mem_data_cycle = -1;
     longint wack_cycle = -1;
     longint start_cycle = -1;
+    longint end_cycle = -1;
     int answer_mark;
     int fwd_mark;
     int mem_data_mark;
@@ -989,6 +990,7 @@ package ha_ref_model_pkg;
         fail($sformatf("data for %s: got %s, expected version %0d", t.name(), describe_data(data), entry.latest));
       t.rsp_beats++;
       if (t.rsp_beats == 2) begin
+        t.end_cycle = cycle;
         grant(t, opcode);
         lines_delivered++;
       end

@@ -2867,6 +2867,128 @@ module knapweed_ha_tb;
     check_counters("after the reset sweep of ACCEPTED");
   endtask
 
+  // One read from the LLC whose snoops are answered at edge 7 and whose line comes in at edges 24 and 25 from memory,
+  // or at 25 and 26 from the socket behind sock1. Every peer latency here counts to the edge at which the bench drives
+  // the input, which transfers one edge later, so each is one less than the edge gap that it gives.
+  task automatic case_response_edges(bit forwarded, bit ready_gaps);
+    addr_t line;
+    req_item reader;
+    ha_txn t;
+    longint start;
+    longint last_data;
+    longint gap;
+    string source;
+    string name;
+    source = forwarded ? "forwarded" : "memory";
+    name = {source, "_line_edges"};
+    if (ready_gaps)
+      name = {name, " with mesh_rsp_ready gaps"};
+    begin_case(name);
+    line = fresh_line();
+    if (forwarded)
+      make_dirty(2, line);
+    answer_latency[line] = 2;
+    mem_latency_once[line] = 20;
+    if (forwarded)
+      data_latency[line] = 20;
+    reader = send(0, OP_RD_SHARED, line, -1, 1);
+    wait_active(reader);
+    t = reader.t;
+
+    // Hold mesh_rsp_ready low at edges 22 to 29 and 31 to 32. The value set at a falling edge is driven at the next
+    // rising edge and sampled at the one after.
+    start = cycle;
+    while (t.end_cycle < 0 && cycle - start < 500) begin
+      if (ready_gaps)
+        rsp_ready_pct = edge_of(t, cycle + 2) inside {[22:29], [31:32]} ? 0 : 100;
+      cycles(1);
+    end
+    rsp_ready_pct = 100;
+    drain();
+    answer_latency.delete(line);
+    data_latency.delete(line);
+
+    // Report the edges
+    last_data = forwarded ? t.fwd_cycle : t.mem_data_cycle;
+    $display("[%0d] %s: mem_req at edge %s, snoops at %s %s %s, answers by %s, last memory beat at %s, last forwarded beat at %s",
+             cycle, name, edge_text(t, t.mem_cycle), edge_text(t, t.snoop_cycle[1]), edge_text(t, t.snoop_cycle[2]),
+             edge_text(t, t.snoop_cycle[3]), edge_text(t, t.answer_cycle), edge_text(t, t.mem_data_cycle),
+             edge_text(t, t.fwd_cycle));
+    $display("[%0d] %s: response beats at edges %s and %s", cycle, name, edge_text(t, t.start_cycle),
+             edge_text(t, t.end_cycle));
+    if (t.end_cycle < 0 || last_data < 0) begin
+      bench_error($sformatf("%s: %s has no second response beat or no last data beat", name, t.name()));
+      return;
+    end
+    if (ready_gaps)
+      return;
+
+    // Check the second beat
+    gap = t.end_cycle - last_data;
+    $display("FIGURE response_edges_after_%s_data %0d", source, gap);
+    if (gap > 3)
+      bench_error($sformatf("%s: second response beat at edge %0d, %0d edges after the last %s data beat at edge %0d, limit 3",
+                            name, edge_of(t, t.end_cycle), gap, source, edge_of(t, last_data)));
+  endtask
+
+  // Reads of fresh lines from the LLC, back to back, with memory answering in order after a fixed latency L. L is the
+  // bench's memory latency, which ends at the edge where the bench drives beat 0, so beat 0 transfers at edge L + 1
+  // after mem_req. The acknowledge is driven 2 cycles after the second response beat and transfers one edge later.
+  task automatic response_rate(int latency, int reads);
+    int first;
+    real per_line;
+    begin_case($sformatf("response_rate_L%0d", latency));
+    mem_latency_min = latency;
+    mem_latency_max = latency;
+    for (int a = 1; a < AGENTS; a++) begin
+      rsp_latency_min[a] = 2;
+      rsp_latency_max[a] = 8;
+    end
+    ack_latency_min = 2;
+    ack_latency_max = 2;
+    line_cycles.delete();
+    measure_lines = 1;
+
+    // Send the reads back to back
+    for (int i = 0; i < reads; i++)
+      void'(send(0, OP_RD_SHARED, fresh_line()));
+    while (requests.size() > 0)
+      cycles(100);
+    drain();
+    measure_lines = 0;
+    default_peers();
+
+    // Count the lines
+    if (line_cycles.size() != reads) begin
+      bench_error($sformatf("response rate at L = %0d: %0d of %0d lines delivered", latency, line_cycles.size(), reads));
+      return;
+    end
+
+    // Time the lines after the first TRACKER_DEPTH. The first round fills the tracker at one request per cycle, and
+    // its hint writes wait behind those lookups and are then picked round-robin from the first entry answered, so
+    // with answers out of order an early entry can close a few cycles late.
+    first = TRACKER_DEPTH;
+    per_line = real'(line_cycles[$] - line_cycles[first]) / real'(reads - 1 - first);
+    $display("[%0d] response_rate_L%0d: lines %0d to %0d over %0d cycles, all %0d lines over %0d cycles", cycle, latency,
+             first, reads - 1, line_cycles[$] - line_cycles[first], reads, line_cycles[$] - line_cycles[0]);
+    $display("FIGURE response_rate_L%0d %0.3f", latency, per_line);
+    if (per_line > 2.0)
+      bench_error($sformatf("response rate at L = %0d: %0.3f cycles per line, above 2.000", latency, per_line));
+  endtask
+
+  task automatic test_response_edges();
+    max_cycles = cycle + 20000;
+    fresh_core("response_edges_reset");
+    default_peers();
+    case_response_edges(0, 0);
+    case_response_edges(1, 0);
+    case_response_edges(0, 1);
+    case_response_edges(1, 1);
+    response_rate(48, 400);
+    response_rate(50, 400);
+    check_counters("after the response edge cases");
+  endtask
+
   // Each test runs in an initial block of its own, which the main sequence starts by run_go and waits for by
   // run_done, both within one time step. Verilator then compiles each test, with the tasks that it calls, into a
   // function of its own: one process for every test made a single function of some 128,000 lines of C++, which took
@@ -2987,6 +3109,13 @@ module knapweed_ha_tb;
       -> run_done;
     end
   end
+  initial forever begin : run_response_edges
+    @(run_go);
+    if (run_test == "response_edges") begin
+      test_response_edges();
+      -> run_done;
+    end
+  end
 
   // Main sequence
   initial begin
@@ -3075,7 +3204,8 @@ module knapweed_ha_tb;
     // Run the tests one after another, each in its own process below
     foreach (tests[i]) begin
       if (!(tests[i] inside {"workload", "burst", "latency", "races", "hint_slots", "errors", "backpressure", "apb", "resets", "reset_start", "reset_sweep",
-                          "writeback_queue", "snoop_issue", "response_start", "fairness", "core_reset_read"}))
+                          "writeback_queue", "snoop_issue", "response_start", "fairness", "core_reset_read",
+                          "response_edges"}))
         finish_fail({"unknown test ", tests[i]});
       run_test = tests[i];
       -> run_go;
