@@ -37,7 +37,6 @@ module ha_combiner
   output logic [SOURCES-1:0][HTID_W-1:0]   data_htid,
   output logic [SOURCES-1:0]               data_beat,
   output logic [2:0]                       pair_valid,
-  output logic [2:0]                       pair_head,
   output logic                             memory_second,
 
   // Socket heads for lines sent straight to the mesh
@@ -170,7 +169,6 @@ module ha_combiner
     assign first = head_useful[k] & ~head_beat[k] & ~writeback[head_htid[k]];
     assign matched = data_spare_valid[k] & (data_spare[k][HTID_W-1:0] == head_htid[k]) & data_spare[k][HTID_W];
     assign pair_valid[k] = first & matched;
-    assign pair_head[k] = data_head_valid[k] & ~head_beat[k] & matched;
     assign hold[k] = socket_hold[k] | (first & (~data_spare_valid[k] | matched));
     assign take[k] = socket_take[k];
     assign socket_useful[k] = head_useful[k];

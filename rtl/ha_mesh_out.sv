@@ -20,8 +20,9 @@ module ha_mesh_out
   // Lines waiting in the buffer or in a socket's buffer, and writeback acknowledges
   input  logic [DEPTH-1:0]                line_ready,
   input  logic [DEPTH-1:0]                line_paired,
-  input  logic [DEPTH-1:0]                pair_now,
+  input  logic [2:0]                      pair_valid,
   input  logic [DEPTH-1:0]                memory_now,
+  input  logic [HTID_W-1:0]               memory_htid,
   input  logic [63:0]                     writeback,
   output logic [HTID_W-1:0]               header_htid,
   input  logic [SRC_W-1:0]                header_dst,
@@ -87,9 +88,14 @@ module ha_mesh_out
   logic                   take;
   logic                   finish;
   logic                   start_line;
-  logic [DEPTH-1:0]       ready;
   logic [DEPTH-1:0]       later_ready;
   logic [1:0]             pick_kind;
+  logic                   fast;
+  logic [2:0]             fast_socket;
+  logic [1:0]             fast_kind;
+  logic [HTID_W-1:0]      fast_htid;
+  logic [1:0]             start_kind;
+  logic [HTID_W-1:0]      start_htid;
   logic                   current_valid;
   logic [1:0]             current_kind;
   logic [HTID_W-1:0]      current_htid;
@@ -104,17 +110,14 @@ module ha_mesh_out
 
   assign load_enable = ~out_valid | mesh_rsp_ready;
 
-  // Take a memory line on its beat 1 only when idle, since its beat 0 is then still in a write register
-  assign ready = line_ready | pair_now | (line_valid ? '0 : memory_now);
-
   // Pick the first ready line after the one started last, else the first ready line, so that a ready line waits for
   // one round at most
   always_comb begin
     first_htid = '0;
     later_htid = '0;
     for (int i = DEPTH - 1; i >= 0; i--) begin
-      later_ready[i] = ready[i] & (HTID_W'(i) > line_htid);
-      if (ready[i]) begin
+      later_ready[i] = line_ready[i] & (HTID_W'(i) > line_htid);
+      if (line_ready[i]) begin
         first_htid = HTID_W'(i);
       end
       if (later_ready[i]) begin
@@ -127,23 +130,47 @@ module ha_mesh_out
   always_comb begin
     if (writeback[line_pick_htid]) begin
       pick_kind = KIND_ACK;
-    end else if (line_paired[line_pick_htid[INDEX_W-1:0]] || pair_now[line_pick_htid[INDEX_W-1:0]]) begin
+    end else if (line_paired[line_pick_htid[INDEX_W-1:0]]) begin
       pick_kind = KIND_SOCKET;
     end else begin
       pick_kind = KIND_BUFFER;
     end
   end
 
-  // Start a line from idle or at the end of a line
-  assign start_line = (~line_valid | finish) & (|ready);
-  assign response_start_valid = start_line;
-  assign response_start_htid = line_pick_htid;
+  // Take a line in the cycle that completes it when idle with no other line ready, sockets first. Its beat 0 is in
+  // a register: the socket's skid buffer head, or the buffer write register, or the macro when memory idled between
+  // the beats. The others wait one cycle for the entry's flags and the round-robin pick.
+  assign fast = ~line_valid & ~(|line_ready) & ((|pair_valid) | (|memory_now));
 
-  // Serve the line in progress, or from idle the line that starts, so that a line complete in this cycle loads its
-  // beat 0 at once
-  assign current_valid = line_valid | start_line;
-  assign current_kind = line_valid ? line_kind : pick_kind;
-  assign current_htid = line_valid ? line_htid : line_pick_htid;
+  always_comb begin
+    fast_socket = '0;
+    fast_kind = KIND_SOCKET;
+    fast_htid = memory_htid;
+    if (pair_valid[0]) begin
+      fast_socket[0] = 1'b1;
+      fast_htid = socket_htid[0];
+    end else if (pair_valid[1]) begin
+      fast_socket[1] = 1'b1;
+      fast_htid = socket_htid[1];
+    end else if (pair_valid[2]) begin
+      fast_socket[2] = 1'b1;
+      fast_htid = socket_htid[2];
+    end else begin
+      fast_kind = KIND_BUFFER;
+    end
+  end
+
+  // Start a line from idle or at the end of a line
+  assign start_line = fast | ((~line_valid | finish) & (|line_ready));
+  assign start_kind = fast ? fast_kind : pick_kind;
+  assign start_htid = fast ? fast_htid : line_pick_htid;
+  assign response_start_valid = start_line;
+  assign response_start_htid = start_htid;
+
+  // Serve the line in progress, or a line that starts fast
+  assign current_valid = line_valid | fast;
+  assign current_kind = line_valid ? line_kind : fast_kind;
+  assign current_htid = line_valid ? line_htid : fast_htid;
   assign current_beat = line_valid & line_beat;
 
   // Offer the next beat of the current line, from a buffer write register, a buffer read or its socket's head. An
@@ -153,7 +180,8 @@ module ha_mesh_out
       held_match[b] = held_valid[b] & (held_slot[b] == current_htid);
     end
     for (int k = 0; k < 3; k++) begin
-      socket_match[k] = socket_useful[k] & (socket_htid[k] == current_htid) & (socket_beat[k] == current_beat);
+      socket_match[k] = line_valid ? (socket_useful[k] & (socket_htid[k] == line_htid) & (socket_beat[k] == line_beat))
+                                   : fast_socket[k];
     end
     case (current_kind)
       KIND_BUFFER: offer = current_valid & (held_match[current_beat]
@@ -167,15 +195,7 @@ module ha_mesh_out
   assign finish = take & ((current_kind == KIND_ACK) | current_beat);
 
   // Hold a socket's head for the line in progress. The combiner already holds a complete pair.
-  always_comb begin
-    socket_hold = '0;
-    if (line_valid && (line_kind == KIND_SOCKET)) begin
-      for (int k = 0; k < 3; k++) begin
-        socket_hold[k] = socket_useful[k] & (socket_htid[k] == line_htid) & (socket_beat[k] == line_beat);
-      end
-    end
-  end
-
+  assign socket_hold = (line_valid && (line_kind == KIND_SOCKET)) ? socket_match : '0;
   assign socket_take = (take && (current_kind == KIND_SOCKET)) ? socket_match : '0;
 
   // Step the line state
@@ -187,9 +207,9 @@ module ha_mesh_out
       line_beat <= 1'b0;
     end else if (start_line) begin
       line_valid <= 1'b1;
-      line_kind <= pick_kind;
-      line_htid <= line_pick_htid;
-      line_beat <= ~line_valid & take;
+      line_kind <= start_kind;
+      line_htid <= start_htid;
+      line_beat <= fast & take;
     end else if (finish) begin
       line_valid <= 1'b0;
     end else if (take) begin
@@ -197,20 +217,16 @@ module ha_mesh_out
     end
   end
 
-  // Read the beat needed in the next cycle, again if the mesh did not take it. A line taken on its memory beat 1
-  // reads nothing at its start, since that beat has not reached its write register yet.
+  // Read the beat needed in the next cycle, again if the mesh did not take it. A fast line whose beat 0 was taken
+  // reads nothing at its start, since its memory beat 1 has not reached its write register yet.
   assign next_beat = line_beat | take;
 
   always_comb begin
     read_request = '0;
     read_slot = line_htid;
-    if (start_line && (pick_kind == KIND_BUFFER)) begin
-      read_slot = line_pick_htid;
-      if (line_valid || !take) begin
-        read_request[0] = 1'b1;
-      end else begin
-        read_request[1] = line_ready[line_pick_htid[INDEX_W-1:0]];
-      end
+    if (start_line && (start_kind == KIND_BUFFER)) begin
+      read_slot = start_htid;
+      read_request[0] = ~(fast & take);
     end else if (line_valid && (line_kind == KIND_BUFFER) && !finish) begin
       read_request[next_beat] = 1'b1;
     end

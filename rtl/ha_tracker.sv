@@ -71,7 +71,6 @@ module ha_tracker
   input  logic [SOURCES-1:0][HTID_W-1:0] data_htid,
   input  logic [SOURCES-1:0]            data_beat,
   input  logic [2:0]                    pair_valid,
-  input  logic [2:0]                    pair_head,
   input  logic                          memory_second,
   input  logic [1:0]                    commit_valid,
   input  logic [1:0][HTID_W-1:0]        commit_htid,
@@ -126,7 +125,6 @@ module ha_tracker
   output logic [63:0]                   write_ack_expect,
   output logic [DEPTH-1:0]              line_ready,
   output logic [DEPTH-1:0]              line_paired,
-  output logic [DEPTH-1:0]              pair_now,
   output logic [DEPTH-1:0]              memory_now,
   output logic [DEPTH-1:0]              write_data_ready
 );
@@ -153,7 +151,6 @@ module ha_tracker
   logic [DEPTH-1:0]              writeback_ack_ready;
   logic [DEPTH-1:0]              buffer_ready;
   logic [DEPTH-1:0]              pair_ready;
-  logic [DEPTH-1:0]              pair_seen;
   logic [DEPTH-1:0][1:0]         op;
   logic [DEPTH-1:0][SRC_W-1:0]   src;
   logic [DEPTH-1:0][TAG_W-1:0]   tag;
@@ -191,13 +188,10 @@ module ha_tracker
     logic [2:0] forward_accept;
     logic [2:0] forward_beat;
     logic [2:0] pair_accept;
-    logic [2:0] pair_arrived;
-    logic [2:0] forward_expected;
     logic [1:0] buffer_commit;
     logic       write_pending;
 
     assign line_bit[i] = entry_addr[i][0];
-    assign forward_expected = {entry_forward_expect[2][i], entry_forward_expect[1][i], entry_forward_expect[0][i]};
     assign socket[i] = src[i][9:8];
 
     always_comb begin
@@ -207,7 +201,6 @@ module ha_tracker
         forward_accept[k] = data_valid[k] && (data_htid[k] == HTID_W'(i));
         forward_beat[k] = data_beat[k];
         pair_accept[k] = pair_valid[k] && (data_htid[k] == HTID_W'(i));
-        pair_arrived[k] = pair_head[k] && (data_htid[k] == HTID_W'(i)) && forward_expected[k];
       end
       for (int b = 0; b < 2; b++) begin
         buffer_commit[b] = commit_valid[b] && (commit_htid[b] == HTID_W'(i));
@@ -216,13 +209,9 @@ module ha_tracker
                     || (pending_valid[1] && (pending_htid[1] == HTID_W'(i)));
     end
 
-    // Offer the line in the cycle that completes it, from the entry's own flags rather than through the htid
-    // multiplexers, which keeps the line pick short: a forwarded pair in a socket's buffer, or a memory beat 1 that
-    // joins a beat 0 already written
-    assign pair_now[i] = (|pair_arrived) & ~entry_forward_expect_beat[i] & ~is_writeback[i];
+    // Flag a memory beat 1 that completes a line with every snoop answered, from the entry's own flags
     assign memory_now[i] = memory_second & (data_htid[SOURCE_MEM] == HTID_W'(i)) & entry_memory_expect[i]
                          & entry_memory_expect_beat[i] & ~entry_forward_valid[i] & all_answered[i];
-    assign pair_seen[i] = |pair_accept;
 
     ha_entry #(
       .INDEX (i)
@@ -470,9 +459,6 @@ module ha_tracker
     if (reset_seen && !reset) begin
       assert ((wake & (wake - 1'b1)) == '0) else $error("several entries woken by one close");
       assert ((close_select & ~open) == '0) else $error("closing an entry that is not open");
-      for (int i = 0; i < DEPTH; i++) begin
-        assert (pair_now[i] == pair_seen[i]) else $error("entry %0d pair flag differs from the combiner's", i);
-      end
     end
   end
 

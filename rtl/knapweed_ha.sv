@@ -213,7 +213,6 @@ module knapweed_ha
   logic [SOURCES-1:0][HTID_W-1:0]      data_htid;
   logic [SOURCES-1:0]                  data_beat;
   logic [2:0]                          pair_valid;
-  logic [2:0]                          pair_head;
   logic                                memory_second;
   logic [2:0]                          socket_useful;
   logic [2:0][HTID_W-1:0]              socket_htid;
@@ -283,7 +282,6 @@ module knapweed_ha
   logic [63:0]                         write_ack_expect;
   logic [DEPTH-1:0]                    line_ready;
   logic [DEPTH-1:0]                    line_paired;
-  logic [DEPTH-1:0]                    pair_now;
   logic [DEPTH-1:0]                    memory_now;
   logic [DEPTH-1:0]                    write_data_ready;
 
@@ -430,7 +428,6 @@ module knapweed_ha
     .data_htid              (data_htid),
     .data_beat              (data_beat),
     .pair_valid             (pair_valid),
-    .pair_head              (pair_head),
     .memory_second          (memory_second),
     .commit_valid           (commit_valid),
     .commit_htid            (commit_slot),
@@ -477,7 +474,6 @@ module knapweed_ha
     .write_ack_expect       (write_ack_expect),
     .line_ready             (line_ready),
     .line_paired            (line_paired),
-    .pair_now               (pair_now),
     .memory_now             (memory_now),
     .write_data_ready       (write_data_ready)
   );
@@ -632,7 +628,6 @@ module knapweed_ha
     .data_htid           (data_htid),
     .data_beat           (data_beat),
     .pair_valid          (pair_valid),
-    .pair_head           (pair_head),
     .memory_second       (memory_second),
     .socket_useful       (socket_useful),
     .socket_htid         (socket_htid),
@@ -691,8 +686,9 @@ module knapweed_ha
     .socket_hold          (socket_hold),
     .line_ready           (line_ready),
     .line_paired          (line_paired),
-    .pair_now             (pair_now),
+    .pair_valid           (pair_valid),
     .memory_now           (memory_now),
+    .memory_htid          (data_htid[SOURCE_MEM]),
     .writeback            (writeback),
     .header_htid          (header_htid),
     .header_dst           (header_dst),
