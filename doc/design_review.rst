@@ -203,9 +203,9 @@ Knapweed-HA interface alone, by working cases by hand. Nothing was run in that r
      - Peers that answer in 60 cycles plus the block's own 12 give a 72-cycle lifetime, and 32 entries then give
        2.25 cycles per line.
      - Medium
-     - The interface now gives the peers' share as the lifetime less the block's own cycles, about 52 cycles at 32
-       entries.
-     - ``+test=workload`` (18-cycle memory latency).
+     - The interface now gives the peers' share as the lifetime less the block's own cycles, about 55 cycles at 32
+       entries, 53 when a snoop answer comes last.
+     - ``+test=workload`` (18-cycle memory latency), ``+test=response_edges`` (memory latency settings 48 and 50).
    * - R23. Write data order against write commands
      - Two writes' commands go out in one order and their data in the other. A controller that pairs data with
        commands by order writes the wrong line.

@@ -271,9 +271,15 @@ Without contention (free entries, no older entry for the line, all readies high,
 accepted at edge 0 is seen with ``mem_req_valid`` high at edge 3, and its snoops, when it broadcasts, with
 ``sockK_snp_valid`` high at edge 4. The limits are 4 and 5. A waiting entry's latency is not bounded.
 
+With ``mesh_rsp`` free and no other line ready, the second response beat transfers 3 edges after the last data beat
+of its line, memory or forwarded. It transfers 4 edges after it when memory idled between the two beats, and 5 edges
+after a snoop answer that completes the line after its data.
+
 The block accepts a request in every cycle while it has free entries and its skid buffer is empty, and sustains one
-read and one 64-byte response every two cycles when the memory latency and the requester's acknowledge round trip
-together stay within the tracker's lifetime less the block's own cycles (about 52 of the 64 cycles at 32 entries).
+read and one 64-byte response every two cycles when the time from a read's memory command to the last of its memory
+data, snoop answers and forwarded beats, and the requester's acknowledge round trip, together stay within the
+tracker's lifetime less the block's own cycles (about 55 of the 64 cycles at 32 entries, 53 when a snoop answer comes
+last).
 
 Requests that meet
 ------------------

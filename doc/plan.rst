@@ -242,11 +242,19 @@ it. The testbench's sustained workload, which includes lines with late forwarded
      - 1
 
 Each macro has its own write register, and a write to one macro does not wait for a write to the other. A line
-starts on ``mesh_rsp`` only when both of its beats are in the block: a memory line once both beats are in the write
-registers, and a forwarded line once both beats wait in the socket's skid buffer or are in the data buffer. The
-``mesh_rsp`` register takes a beat from a socket's skid buffer head or from the buffer read multiplexer, and the two
-beats of a line are always adjacent transfers. Ready lines and ``WbAck`` responses are picked round-robin by htid,
-starting after the one that started last, so a ready response waits for one round at most.
+starts on ``mesh_rsp`` only when both of its beats are in the block. The ``mesh_rsp`` register takes a beat from a
+socket's skid buffer head, from a buffer write register or from the buffer read multiplexer, and the two beats of a
+line are always adjacent transfers. A mesh read of a slot whose beat still waits in its write register commits the
+write and returns the held beat in the next cycle.
+
+Ready lines and ``WbAck`` responses are picked round-robin by htid from the entries' registered flags, starting
+after the one that started last, so a ready response waits for one round at most. An idle engine with no line ready
+also takes a line in the cycle that completes it and loads its beat 0 at once: a forwarded pair whose beat 1 has just
+reached the socket's skid buffer, or a memory line whose beat 1 is at the head of the memory skid buffer while beat 0
+waits in its write register (sockets first, then memory). Beat 1 of a memory line then comes from its write register.
+The second response beat of such a line transfers 3 edges after the last data beat. A memory line whose beats
+arrive apart reads beat 0 back from its macro, which adds one edge, and a line completed by a late snoop answer
+goes through the flags and the pick, 5 edges from the answer to the second response beat.
 
 The hint macros are busy in the same way. Each request costs one lookup cycle and at most one write cycle, which
 fills every cycle at one request in two. Three measures free cycles for the writes, and no other stall or bypass is
@@ -527,9 +535,10 @@ Tracker depth and lifetime
 
 At one request every two cycles, an entry is reused every ``2 x TRACKER_DEPTH`` cycles. The planned 40 entries
 therefore cover a transaction lifetime of 80 cycles (100 ns), and the accepted range of 32 to 48 covers 64 to 96
-cycles. The block itself spends about twelve of those cycles (estimate): three up to the memory command, about six
-from the first memory beat to the second response beat, and about three from the acknowledge to the close. The memory
-read latency and the requester's acknowledge round trip share the remaining 68 cycles, or 52 at 32 entries.
+cycles. The block itself spends nine of those cycles: three up to the memory command, three from the last memory
+beat to the second response beat, and three from the acknowledge to the entry's next allocation. The memory read
+latency and the requester's acknowledge round trip share the remaining 71 cycles, or 55 at 32 entries. A snoop answer
+that completes a line after its data costs two cycles more.
 
 The depth moves the size more than anything else, so it was left to the first synthesis: the legal depth nearest
 the first estimate of about 50,000 placed cells. The trial synthesis (run record 001) gave 67,199 cells at a depth of
