@@ -2931,6 +2931,59 @@ module knapweed_ha_tb;
                             name, edge_of(t, t.end_cycle), gap, source, edge_of(t, last_data)));
   endtask
 
+  // One memory line whose beat 1 comes 10 cycles after beat 0, or whose snoop answers come 20 cycles after its data.
+  // Beat 0 is then in its macro, or the line completes through the entry's flags, so the limits are 4 and 5 edges.
+  task automatic case_response_edges_late(bit answer_last);
+    addr_t line;
+    req_item reader;
+    ha_txn t;
+    longint start;
+    longint last_input;
+    int limit;
+    string name;
+    name = answer_last ? "answer_last_edges" : "memory_beats_apart_edges";
+    limit = answer_last ? 5 : 4;
+    begin_case(name);
+    line = fresh_line();
+    answer_latency[line] = answer_last ? 40 : 2;
+    mem_latency_once[line] = 20;
+    if (!answer_last)
+      hold_second[line] = CH_RDAT;
+    reader = send(0, OP_RD_SHARED, line, -1, 1);
+    wait_active(reader);
+    t = reader.t;
+
+    // Release beat 1 of memory 10 cycles after beat 0
+    start = cycle;
+    if (!answer_last) begin
+      while (t.mem_beats_sent < 1 && cycle - start < 500)
+        cycles(1);
+      cycles(10);
+      hold_second.delete(line);
+    end
+    while (t.end_cycle < 0 && cycle - start < 500)
+      cycles(1);
+    drain();
+    answer_latency.delete(line);
+
+    // Check the second beat against the last input
+    last_input = answer_last ? t.answer_cycle : t.mem_data_cycle;
+    $display("[%0d] %s: answers by %s, last memory beat at %s, response beats at edges %s and %s", cycle, name,
+             edge_text(t, t.answer_cycle), edge_text(t, t.mem_data_cycle), edge_text(t, t.start_cycle),
+             edge_text(t, t.end_cycle));
+    if (t.end_cycle < 0 || last_input < 0) begin
+      bench_error($sformatf("%s: %s has no second response beat or no last input", name, t.name()));
+      return;
+    end
+    if (answer_last)
+      $display("FIGURE response_edges_after_last_answer %0d", t.end_cycle - last_input);
+    else
+      $display("FIGURE response_edges_after_memory_beats_apart %0d", t.end_cycle - last_input);
+    if (t.end_cycle - last_input > limit)
+      bench_error($sformatf("%s: second response beat %0d edges after the last input, limit %0d", name,
+                            t.end_cycle - last_input, limit));
+  endtask
+
   // Reads of fresh lines from the LLC, back to back, with memory answering in order after a fixed latency L. L is the
   // bench's memory latency, which ends at the edge where the bench drives beat 0, so beat 0 transfers at edge L + 1
   // after mem_req. The acknowledge is driven 2 cycles after the second response beat and transfers one edge later.
@@ -2984,6 +3037,8 @@ module knapweed_ha_tb;
     case_response_edges(1, 0);
     case_response_edges(0, 1);
     case_response_edges(1, 1);
+    case_response_edges_late(0);
+    case_response_edges_late(1);
     response_rate(48, 400);
     response_rate(50, 400);
     check_counters("after the response edge cases");
