@@ -41,8 +41,6 @@ module ha_databuf
   logic [1:0]              held_clk;
   logic [1:0]              starved;
   logic [1:0]              mesh_same;
-  logic [1:0]              mesh_forward;
-  logic [1:0][DATA_W-1:0]  macro_data;
   logic [1:0]              writeback_want;
   logic [1:0]              writeback_win;
   logic [1:0]              macro_enable;
@@ -56,21 +54,19 @@ module ha_databuf
   assign pending_data = held_data;
 
   for (genvar b = 0; b < 2; b++) begin : g_macro
-    // Let a write that lost once win the next cycle. A mesh read of the held slot commits the write and returns
-    // the held beat in the next cycle, since the register keeps it until the next load.
+    // Let a write that lost once win the next cycle. A mesh read of the held slot is refused and keeps the write
+    // back for that cycle, so that the mesh takes the beat from the register in the next.
     assign writeback_want[b] = writeback_read & (writeback_beat == 1'(b));
-    assign mesh_same[b] = held_valid[b] & mesh_read[b] & (held_slot[b] == mesh_slot);
-    assign commit_valid[b] = held_valid[b] & (starved[b] | mesh_same[b] | (~mesh_read[b] & ~writeback_want[b]));
-    assign mesh_grant[b] = mesh_read[b] & (~commit_valid[b] | mesh_same[b]);
+    assign mesh_same[b] = held_valid[b] & (held_slot[b] == mesh_slot);
+    assign commit_valid[b] = held_valid[b] & (starved[b] | (~mesh_read[b] & ~writeback_want[b]));
+    assign mesh_grant[b] = mesh_read[b] & ~commit_valid[b] & ~mesh_same[b];
     assign writeback_win[b] = writeback_want[b] & ~commit_valid[b] & ~mesh_read[b];
 
     always_ff @(posedge clk) begin
       if (reset) begin
         held_valid[b] <= 1'b0;
         starved[b] <= 1'b0;
-        mesh_forward[b] <= 1'b0;
       end else begin
-        mesh_forward[b] <= mesh_same[b];
         if (write_load[b]) begin
           held_valid[b] <= 1'b1;
         end else if (commit_valid[b]) begin
@@ -121,10 +117,8 @@ module ha_databuf
       .write      (commit_valid[b]),
       .addr       (macro_addr[b]),
       .write_data (held_data[b]),
-      .read_data  (macro_data[b])
+      .read_data  (read_data[b])
     );
-
-    assign read_data[b] = mesh_forward[b] ? held_data[b] : macro_data[b];
 
     // Start the checks at the first reset, since the state before it is arbitrary. The flag drives only
     // the assertions, so synthesis removes it.
@@ -136,11 +130,12 @@ module ha_databuf
       end
     end
 
-    // Check that a full register is never loaded, and that a forwarded beat is not overwritten before it is read
+    // Check that a full register is never loaded, and that the mesh never reads a slot ahead of its held write
     always_ff @(posedge clk) begin
       if (reset_seen && !reset) begin
         assert (!(write_load[b] && held_valid[b])) else $error("buffer write register %0d overrun", b);
-        assert (!(mesh_same[b] && write_load[b])) else $error("buffer write register %0d loaded while forwarded", b);
+        assert (!(mesh_grant[b] && held_valid[b] && (held_slot[b] == mesh_slot)))
+          else $error("mesh read of slot %0d in macro %0d ahead of its held write", mesh_slot, b);
       end
     end
   end

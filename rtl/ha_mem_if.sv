@@ -58,8 +58,8 @@ module ha_mem_if
 );
 
   logic                   head_valid;
-  logic                   next_load;
   logic                   next_port1;
+  logic                   head_free;
   logic [ADDR_W-1:0]      head_addr;
   logic [1:0]             queue_push_valid;
   logic [1:0][HTID_W-1:0] queue_push_htid;
@@ -132,16 +132,19 @@ module ha_mem_if
     .push_data  (queue_push_htid),
     .head_valid (head_valid),
     .head_data  (head_htid),
-    .next_load  (next_load),
+    .next_load  (),
     .next_data  (next_htid),
     .next_port1 (next_port1),
+    .head_free  (head_free),
     .pop        (command_load)
   );
 
   // Select the head's address as the head loads, because the tracker lies far from the memory pins. A new entry's
   // address is not in the tracker before the next edge, so a bypass from the allocation port takes the intake's.
+  // The register loads whenever the head is free, pushed or not, which keeps the intake's line match out of its
+  // enable. An address loaded without a push sits under a clear head_valid.
   always_ff @(posedge clk) begin
-    if (next_load) begin
+    if (head_free) begin
       head_addr <= next_port1 ? alloc_addr : next_addr;
     end
   end

@@ -13,6 +13,7 @@ module ha_queue #(
   output logic                  next_load,
   output logic [WIDTH-1:0]      next_data,
   output logic                  next_port1,
+  output logic                  head_free,
   input  logic                  pop
 );
 
@@ -25,7 +26,6 @@ module ha_queue #(
   logic [POINTER_W:0]          count;
   logic [POINTER_W:0]          count_kept;
   logic [POINTER_W:0]          count_taken;
-  logic                        head_free;
   logic                        refill;
   logic                        bypass;
   logic                        any_push;

@@ -122,6 +122,7 @@ module ha_snoop
       .next_load  (),
       .next_data  (),
       .next_port1 (),
+      .head_free  (),
       .pop        (queue_pop)
     );
 
