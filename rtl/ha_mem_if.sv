@@ -18,6 +18,7 @@ module ha_mem_if
   output logic [HTID_W-1:0]       next_htid,
   input  logic [ADDR_W-1:0]       next_addr,
   input  logic [ADDR_W-1:0]       alloc_addr,
+  input  logic                    alloc_read,
   input  logic                    head_writeback,
   output logic                    issue_valid,
   output logic [HTID_W-1:0]       issue_htid,
@@ -103,7 +104,7 @@ module ha_mem_if
   // Hold one write whose pulled line is in the buffer
   assign write_queue_valid = ~write_held & (|write_due);
   assign write_queue_htid = pick_after(write_due, write_held_htid);
-  assign write_push = write_held & ~(|push_valid);
+  assign write_push = write_held & ~push_valid[0] & ~alloc_read;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -117,8 +118,9 @@ module ha_mem_if
     end
   end
 
-  // Queue the write only in a cycle in which no read enters. A write beside a read would make the queue grow faster
-  // than it drains, and a later read would miss its latency.
+  // Queue the write only in a cycle in which no read is woken or allocated, whether the allocated read waits or not.
+  // A write beside a read would make the queue grow faster than it drains, and a later read would miss its latency.
+  // Counting every allocated read keeps the intake's line match out of the head address select.
   assign queue_push_valid = {push_valid[1], push_valid[0] | write_push};
   assign queue_push_htid = {push_htid[1], push_valid[0] ? push_htid[0] : write_held_htid};
 

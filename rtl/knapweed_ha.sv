@@ -565,6 +565,7 @@ module knapweed_ha
     .next_htid              (memory_next),
     .next_addr              (memory_next_addr),
     .alloc_addr             (alloc_addr),
+    .alloc_read             (alloc_valid & (alloc_op != OP_WB_DIRTY)),
     .head_writeback         (memory_head_writeback),
     .issue_valid            (memory_issue_valid),
     .issue_htid             (memory_issue_htid),
