@@ -599,12 +599,12 @@ Cells by unit
 ^^^^^^^^^^^^^
 
 The count by unit comes from a synthesis that keeps the units apart. It runs the flow's synthesis script and
-settings on the RTL of commit b609d0f with two changes: ``--keep-hierarchy`` is given to ``read_slang``, and
+settings on the RTL of commit 192cafd with two changes: ``--keep-hierarchy`` is given to ``read_slang``, and
 ``SYNTH_ARGS`` is ``-noabc`` without ``-flatten``, so that ABC maps each module alone. Yosys ``stat -top
 knapweed_ha`` counts every module, and each unit's count below includes its submodules. The counts are of standard
 cells, so the ten macros are not in them. It was run at depths of 32 and 48, and the difference divided by 16 gives
 each unit's cells per entry. The same script with ``-flatten`` and without ``--keep-hierarchy`` gives the flow's
-netlist of that commit again, 78,244 cells (78,254 with the ten macros).
+netlist of that commit again, 76,439 cells (76,449 with the ten macros).
 
 .. list-table::
    :header-rows: 1
@@ -620,7 +620,7 @@ netlist of that commit again, 78,244 cells (78,254 with the ten macros).
        entry selects that the other units read
      - 4,492
      - 40,437
-     - 1,252
+     - 1,249
    * - ``ha_combiner``
      - Skid buffers for four 263-bit data channels and three response channels, the hold of a
        forwarded line in its socket's skid buffer, buffer write arbitration
@@ -632,41 +632,41 @@ netlist of that commit again, 78,244 cells (78,254 with the ten macros).
        round-robin pick, eight 256x34 macros
      - 1,043
      - 7,835
-     - 6
+     - 5
    * - ``ha_snoop``
      - Decision register and, for each socket link, a snoop queue of ``TRACKER_DEPTH`` entries, a
        skid register and the port register
      - 1,202
-     - 7,697
-     - 156
+     - 7,679
+     - 172
    * - ``ha_mesh_out``
      - Response register (306 bits), round-robin line selection from the data buffer or a socket's
        skid buffer, the start of a line in the cycle that completes it, a beat taken from a buffer write
        register, acknowledge skid buffer
      - 333
      - 4,865
-     - 10
+     - 12
    * - ``ha_mem_if``
      - Memory command queue of ``TRACKER_DEPTH`` entries, a holding register for one write, command
        and write data registers, acknowledge skid buffer
      - 594
-     - 3,874
-     - 65
+     - 3,946
+     - 59
    * - ``ha_intake``
      - Request skid buffer (two 96-bit entries), free entry pick, address match against every open entry
      - 194
      - 3,388
      - 70
-   * - ``ha_databuf``
-     - Write registers, one per macro, the held beat returned for a mesh read of its slot, and two
-       64x256 macros
-     - 532
-     - 2,308
-     - 0
    * - ``ha_counters``
      - Seven 32-bit counters, error capture, read holding register
      - 316
      - 1,409
+     - 0
+   * - ``ha_databuf``
+     - Write registers, one per macro, a mesh read refused for a slot that a register still
+       holds, and two 64x256 macros
+     - 530
+     - 1,160
      - 0
    * - ``ha_apb``
      - Registers, holding register, synchronizers
@@ -676,24 +676,24 @@ netlist of that commit again, 78,244 cells (78,254 with the ten macros).
    * - Top level
      - Reset and hint enable synchronizers
      - 6
-     - 38
+     - 39
      - 0
    * - Total
      -
-     - 10,938
-     - 86,266
-     - 1,596
+     - 10,936
+     - 85,173
+     - 1,604
 
 The tracker carries most of the cost per entry, mainly its address match and the address reads of the memory queue and
 the three snoop links. The snoop unit's three queues and the memory command queue carry the rest. The combiner has no
 depth parameter, and its netlist before ABC is the same at both depths, but ABC maps it to 592 more cells at a depth
-of 48. Its 37 cells per entry are therefore the spread of the mapping, and without them the units take 1,559 cells per
+of 48. Its 37 cells per entry are therefore the spread of the mapping, and without them the units take 1,567 cells per
 entry. The part that does not scale is mainly the combiner's data skid buffers, the hint unit and the 306-bit mesh
 response with its three beat sources.
 
-The units add up to 86,266 cells, against 78,244 for the flat synthesis of the same RTL. Flip-flops (10,938 against
-10,901) and clock gates (77 in both) agree, and logic gates (54,710 against 53,656) within 2%. The difference lies
-mostly in buffers and inverters, 20,533 against 13,609. Mapped one module at a time, ABC takes every module port for a
+The units add up to 85,173 cells, against 76,439 for the flat synthesis of the same RTL. Flip-flops (10,936 against
+10,899) and clock gates (77 in both) agree, and logic gates (53,763 against 52,535) within 3%. The difference lies
+mostly in buffers and inverters, 20,389 against 12,927. Mapped one module at a time, ABC takes every module port for a
 primary input or output with its assumed driver and load, and flat synthesis also merges and removes buffers and
 inverters across the units. Read the unit counts as shares, therefore, and not as cells that the flat netlist holds.
 
