@@ -129,7 +129,7 @@ skid register.
 Reads enter the memory command queue as they activate and leave in activation order. A write enters it only once
 both pulled beats are in the data buffer, behind every read queued by then, so a read never waits for an older
 writeback's pull. Such writes are taken in turn by htid into a holding register for one write, which joins the queue
-in a cycle that no woken read uses. A pull answered without data puts nothing in the queue, and its ``WbAck`` is ready
+in a cycle with no woken read and no read allocation, active or waiting. A pull answered without data puts nothing in the queue, and its ``WbAck`` is ready
 as soon as the answer is in, whatever ``mem_req`` is doing, and takes its turn on ``mesh_rsp``. Each open entry has at most one item in the queue and
 stays open until it has left, so the queue of ``TRACKER_DEPTH`` items cannot overflow. A write's data is released
 once its command is in the command register, so the data may leave before the command has transferred on
@@ -244,8 +244,8 @@ it. The testbench's sustained workload, which includes lines with late forwarded
 Each macro has its own write register, and a write to one macro does not wait for a write to the other. A line
 starts on ``mesh_rsp`` only when both of its beats are in the block. The ``mesh_rsp`` register takes a beat from a
 socket's skid buffer head, from a buffer write register or from the buffer read multiplexer, and the two beats of a
-line are always adjacent transfers. A mesh read of a slot whose beat still waits in its write register commits the
-write and returns the held beat in the next cycle.
+line are always adjacent transfers. A mesh read of a slot whose beat still waits in its write register is refused,
+and the write stays in the register for that cycle, so the mesh takes the beat from the register in the next.
 
 Ready lines and ``WbAck`` responses are picked round-robin by htid from the entries' registered flags, starting
 after the one that started last, so a ready response waits for one round at most. An idle engine with no line ready
