@@ -126,14 +126,14 @@ snoop is answered, so the ``TRACKER_DEPTH`` items of each queue always suffice. 
 cycle, because its queue moves on registered state and the link's ready input reaches only its snoop register and
 skid register.
 
-Reads enter the memory command queue as they activate and leave in activation order. A write enters it only once
-both pulled beats are in the data buffer, behind every read queued by then, so a read never waits for an older
-writeback's pull. Such writes are taken in turn by htid into a holding register for one write, which joins the queue
-in a cycle with no woken read and no read allocation, active or waiting. A pull answered without data puts nothing in the queue, and its ``WbAck`` is ready
-as soon as the answer is in, whatever ``mem_req`` is doing, and takes its turn on ``mesh_rsp``. Each open entry has at most one item in the queue and
-stays open until it has left, so the queue of ``TRACKER_DEPTH`` items cannot overflow. A write's data is released
-once its command is in the command register, so the data may leave before the command has transferred on
-``mem_req``. The write data register takes writes in turn.
+Reads enter the memory command queue as they activate and leave in activation order. A write enters it only once both
+pulled beats are in the data buffer, behind every read queued by then, so a read never waits for an older writeback's
+pull. Such writes are taken in turn by htid into a holding register for one write, which joins the queue in a cycle
+with no woken read and no read allocation, active or waiting. A pull answered without data puts nothing in the queue,
+and its ``WbAck`` is ready as soon as the answer is in, whatever ``mem_req`` is doing, and takes its turn on
+``mesh_rsp``. Each open entry has at most one item in the queue and stays open until it has left, so the queue of
+``TRACKER_DEPTH`` items cannot overflow. A write's data is released once its command is in the command register, so
+the data may leave before the command has transferred on ``mem_req``. The write data register takes writes in turn.
 
 A snoop response and its data travel on separate channels, and either can arrive first. The entry therefore accepts
 data beats from every socket that it snooped and that has not yet answered without data, and keeps forwarded data in
