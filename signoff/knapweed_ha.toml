@@ -95,8 +95,8 @@ reason = "Knapweed-HA interface, APB registers: address bits 1:0 are ignored, an
 
 [[allow]]
 what = "constant_output"
-names = ["mem_wdat_htid[5]", "mesh_rsp_htid[5]"]
-reason = "Knapweed-HA interface: htid is 6 bits wide for up to 64 tracker entries; at TRACKER_DEPTH 32 the write data's and the response's htid are 5-bit entry indexes, picked round-robin over the entries, so their top bit is always 0"
+names = ["mem_wdat_htid[5]"]
+reason = "Knapweed-HA interface: htid is 6 bits wide for up to 64 tracker entries; at TRACKER_DEPTH 32 the write data's htid is a 5-bit entry index, picked round-robin over the entries, so its top bit is always 0"
 
 # Scan
 [[inserted]]
