@@ -46,7 +46,8 @@ before it that is out of date.
      - ``floorplan_outline.tcl``, ``scan_swap.tcl``, ``floorplan_taps.tcl``
      - ``2_floorplan.odb``
    * - ``place``
-     - Pins, global placement, scan stitching, port buffers, fan-out cap, detailed placement, setup repair
+     - Pins, global placement, scan stitching, port buffers, fan-out cap, detailed placement, setup repair, removal
+       of repair buffer chains
      - ``scan_stitch.tcl``, ``scan_ports.tcl``, ``place_resize.tcl``, ``place_resize_post.tcl``,
        ``place_finish.tcl``
      - ``3_place.odb``
@@ -72,6 +73,11 @@ at ``PLACE_MAX_FANOUT``, so that the repair splits each larger net into a buffer
 enable's tree is first buffered without the cap and kept from it by dont_touch, which ``place_resize_post.tcl`` takes
 off again: the scan enable is held constant at sign-off in every mode, and its tree capped at 32 loads took a level
 more and left thousands of scan enable pins for the setup repair. The cap is not applied again at later stages.
+
+After its setup repair, ``place_finish.tcl`` removes every chain of four or more repair buffers (``rebuffer*``) in
+series, each of which drives only the next, and keeps the chain's first buffer. repair_timing can string such chains,
+each buffer isolating the next, and one of 49 on a register's own hold loop missed setup by 27 ps on this block. The
+removal finds the repair's buffers by their names.
 
 The route stage runs its repair in sessions of its own, because extraction drops the router's patches from the
 database. ``route_extract.tcl`` extracts the detailed route, ``route_eco.tcl`` swaps flavours and then buffers

@@ -569,31 +569,31 @@ makes most of the shortfall. The plan takes its size from synthesis at the chose
      - First estimate, depth 40
      - Corrected plan, depth 32
      - Measured, run 010
-     - Measured, run 016
+     - Measured, run 017
    * - Flip-flops
      - about 9,000
      - about 10,000
      - 10,203
-     - 10,898
+     - 10,899
    * - Cells synthesized
      - about 40,000
      - about 67,500
      - 67,236
-     - 75,894
+     - 76,449
    * - Cells with clock tree and hold buffers
      - about 50,000 as placed
      - about 79,000
      - 78,680 finished
-     - 88,246 at global route
+     - 88,502 finished
 
 The corrected plan rests on the trial synthesis at three depths (run record 001). A straight line through its counts
 gives about 1,200 cells and 159 flip-flops for each tracker entry, over a part that does not scale with the depth of
 about 29,000 cells and 4,950 flip-flops, and at a depth of 32 it gives 67,460 cells and 10,032 flip-flops. The RTL of
-run 010 met that plan. The RTL of run 016 adds a queue, a skid register and an address read from the tracker for each
-snoop link, the memory queue's write holding register and the round-robin picks, and synthesizes 12% larger. Its
-block holds 1.16 times its synthesized netlist at global route. If you change the depth, plan about 1,550 cells
+run 010 met that plan. The RTL of run 017 adds a queue, a skid register and an address read from the tracker for each
+snoop link, the memory queue's write holding register, the round-robin picks and the fast response start, and
+synthesizes 14% larger. Its finished block holds 1.16 times its synthesized netlist. If you change the depth, plan about 1,550 cells
 synthesized or 1,800 finished for each entry (see `Cells by unit`_). The ceiling of 100,000 cells, set at twice the
-first estimate, is unchanged, and run 016 stays 11,754 cells under it at global route.
+first estimate, is unchanged, and run 017 stays 11,498 cells under it finished.
 
 Cells by unit
 ^^^^^^^^^^^^^

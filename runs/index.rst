@@ -176,5 +176,16 @@ the standard-cell area in um2. A dash means that the stage was not reached.
      - 0 at 0.25
      - 0 router violations after the detailed route and after the repair route
      - 11,754 finished
+   * - 017 fast response start
+     - a clean checkout of ed4e0bc (the fast response start), moved to 314fa78, d2c0393, 225ead3, 192cafd (RTL changes
+       from its synthesis, placement and tree reports) and 2b0514d (removal of repair buffer chains at placement)
+     - finished block; whole sign-off at 21971f3: SIGNOFF PASS, 29 passed, in 32 minutes; own checks 8 of 9, the
+       stage margin after placement missed (89.0%); clock insertion 330.2 ps and skew 62.8 ps
+     - +7.5 finished
+     - 0
+     - +3.5 at FF finished
+     - 0 at 0.25
+     - 0 router violations after the detailed route and after the repair route
+     - 11,892 finished
 
 Each run has a record of its own in this folder, titled with the run's number and name.

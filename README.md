@@ -9,50 +9,53 @@ mesh-stop blocks are meant to take over: a small Tcl library driven by make, on 
 
 ![Routed design](doc/knapweed_ha_routed.png)
 
-The picture is the finished database of run 016, written by the command of `make routed-picture`. Hint macros stand
+The picture is the finished database of run 017, written by the command of `make routed-picture`. Hint macros stand
 on the west side in two rows of two facing pairs, the data macros in the south.
 
-The present RTL carries six repairs at the ports since release 1.2: writebacks no longer hold the memory command
+The present RTL carries seven repairs at the ports since release 1.2: writebacks no longer hold the memory command
 queue, each socket link has a snoop queue of its own, a line starts on `mesh_rsp` only with both of its beats in the
-block, ready responses and the tracker's other picks go round-robin, and a core reset no longer spoils an APB read in
-flight. Global route now reserves the kit's 25% of each layer, resistance-aware, and the hand-off SDC views count each
-port budget from its reference register. Run 016 laid this design out from a clean checkout (run record "016 Repairs
-and the kit's layer adjustment"), and its whole sign-off, `SIGNOFF_RECORD=1 make signoff-checks` at c3c7598, gave
-**SIGNOFF PASS** in both modes, 29 checks passed and none open, in 32 minutes. Its figures are in `runs/signoff.csv`.
-Of its own steps 8 of 9 passed. The stage margin after placement misses its target (82.0% against 90%), and the layer
-RC set, measured apart, misses its own (61.5% against 90%). Both stand in `signoff/pending`, so by the specification's
-own measures the block is not yet fully signed off. No release run has been made on run 016.
+block, and an idle response engine starts a line in the cycle that completes it, so that its second response beat
+leaves 3 edges after its last data beat; ready responses and the tracker's other picks go round-robin, and a core
+reset no longer spoils an APB read in flight. Global route reserves the kit's 25% of each layer, resistance-aware,
+and the hand-off SDC views count each port budget from its reference register. Run 017 laid this design out from a
+clean checkout (run record "017 Fast response start"), and its whole sign-off, `SIGNOFF_RECORD=1 make
+signoff-checks` at 21971f3, gave **SIGNOFF PASS** in both modes, 29 checks passed and none open, in 32 minutes. Its figures are in
+`runs/signoff.csv`. Of its own steps 8 of 9 passed. The stage margin after placement misses its target (89.0% against
+90%), and the layer RC set, measured apart, misses its own (65.0% against 90%). Both stand in `signoff/pending`, so
+by the specification's own measures the block is not yet fully signed off. No release run has been made on run 017.
 
 The last release is release 1.2, commit fab3725, on the RTL before the repairs. Run 015 built it, and its whole
 sign-off gave **SIGNOFF PASS**, 29 passed, with all 9 own steps passing. The table "Targets and results of release
 1.2" below gives its figures. Releases 1.0 and 1.1 came from runs 012 and 014, an earlier flow whose placement margin
 missed (77.5%).
 
-## Run 016
+## Run 017
 
-Run 016 is a clean clone of a1d24d8 with an empty build folder, moved to 2ad811d and cf6b8ce before its global route,
-built to GDS with `make final`, and moved to c3c7598 for the sign-off. Its hand-off views are committed in a53b8a0.
-"Sign-off" figures are `signoff run` on run 016's GDS; the others are the flow's own reports at SS.
+Run 017 is a clean clone of ed4e0bc with an empty build folder, moved to 314fa78, d2c0393, 225ead3, 192cafd and
+2b0514d as its starts were stopped (run record "017 Fast response start"), built to GDS with `make final`, and moved
+to 21971f3 for the sign-off. Its hand-off views are committed in 130f10b. "Sign-off" figures are `signoff run`
+on run 017's GDS; the others are the flow's own reports at SS.
 
-| Figure | Limit | Run 016 | Release 1.2 (run 015) |
+| Figure | Limit | Run 017 | Run 016 |
 |---|---|---|---|
-| Sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 29 passed, none open | the same |
-| Setup, sign-off | 1.25 ns | +9.3 ps at SS, +161.5 ps at TT, +240.7 ps at FF; +5,795 ps in shift mode | +11.0, +151.9, +215.2; +5,814 ps |
-| Hold, sign-off | 8 ps uncertainty | +31.6 ps at SS, +18.0 ps at TT, +8.4 ps at FF, the same in shift mode | +22.9, +16.3, +10.1 ps |
-| Clock insertion, with macro clock pins, final SPEF | 350 ps | 340.9 ps (354.1 ps after the tree, 355.7 ps at global route) | 333.0 ps |
-| Clock skew, with macro clock pins, final SPEF | 80 ps | 60.4 ps | 71.9 ps |
-| Port register skew about the mean, sign-off, SS | 62.5 ps | 33.9 ps (mean arrival 284.8 ps) | 37.6 ps (270.1 ps) |
-| Clock slew and worst data slew, sign-off | 60 ps at TT, 0.32 ns | 30.4 ps, 286.8 ps at SS | 43.6 ps, 288.0 ps |
-| Static IR drop, sign-off | 3% per rail | VDD 0.75%, VSS 0.82%, at 60.7 mW | 0.69%, 0.93%, at 63.5 mW |
-| Routing | no overflow, clean DRC | global route 0 overflow at the kit's layer adjustment of 0.25; 0 router violations after the detailed route (1 h 13 min) and after the repair route of 5,600 nets (55 min); 871,980 um, 1,120,810 vias; sign-off DRC and routing pass | 0 at 0.20; 0, 0 |
-| Cells synthesized and finished | about 67,500 and 79,000 planned; ceiling 100,000 | 75,894 (10,898 flip-flops) and 88,248 (11,754.0 um2, about 62% with the macros) | 68,145 and 81,215 |
-| Starting utilization on the frozen outline | 53% | 56.5%, since the outline stays as frozen | 53.2% |
-| SLVT share | 35% | 10.8% | 12.5% |
-| Stage margins (49, 34, 2 ps) | 90% of the worst 200 endpoints within 40 ps at each stage | 82.0% after placement (missed, listed), 91.5% after the tree, 100% at global route | 92.5%, 100%, 100% |
-| Layer RC set | estimated wire capacitance within 10% of OpenRCX for 90% of nets over 20 um | 61.5% (missed, listed) | 66.8% |
+| Sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 29 passed, none open | SIGNOFF PASS, 29 passed, none open |
+| Setup, sign-off | 1.25 ns | +10.1 ps at SS, +181.0 ps at TT, +256.2 ps at FF; +5,774 ps in shift mode | +9.3, +161.5, +240.7; +5,795 ps |
+| Hold, sign-off | 8 ps uncertainty | +29.1 ps at SS, +18.4 ps at TT, +3.8 ps at FF, the same in shift mode | +31.6, +18.0, +8.4 ps |
+| Clock insertion, with macro clock pins, final SPEF | 350 ps | 330.2 ps (337.0 ps after the tree, 339.2 ps at global route) | 340.9 ps |
+| Clock skew, with macro clock pins, final SPEF | 80 ps | 62.8 ps | 60.4 ps |
+| Port register skew about the mean, sign-off, SS | 62.5 ps | 28.2 ps (mean arrival 270.9 ps) | 33.9 ps (284.8 ps) |
+| Clock slew and worst data slew, sign-off | 60 ps at TT, 0.32 ns | 24.9 ps, 280.0 ps at SS | 30.4 ps, 286.8 ps |
+| Static IR drop, sign-off | 3% per rail | VDD 0.66%, VSS 1.03%, at 62.1 mW | VDD 0.75%, VSS 0.82%, at 60.7 mW |
+| Routing | no overflow, clean DRC | global route 0 overflow at 0.25 after 25 extra iterations; 0 router violations after the detailed route (1 h 12 min) and after the repair route of 5,512 nets (58 min); 887,504 um, 1,122,489 vias; sign-off DRC and routing pass | 0; 0, 0; 871,980 um |
+| Cells synthesized and finished | about 67,500 and 79,000 planned; ceiling 100,000 | 76,449 (10,899 flip-flops) and 88,502 (11,891.7 um2, 63% with the macros and taps) | 75,894 and 88,248 |
+| Starting utilization on the frozen outline | 53% | 56.9%, since the outline stays as frozen | 56.5% |
+| SLVT share | 35% | 10.8% | 10.8% |
+| Stage margins (49, 34, 2 ps) | 90% of the worst 200 endpoints within 40 ps at each stage | 89.0% after placement (missed, listed), 98.5% after the tree, 100% at global route | 82.0%, 91.5%, 100% |
+| Layer RC set | estimated wire capacitance within 10% of OpenRCX for 90% of nets over 20 um | 65.0% (missed, listed) | 61.5% |
 | cycles per line, cycles per request at peak, memory latency, snoop latency | 2.0, 1.0, 4, 5 | 2.0, 1.0, 3, 4 (sign-off bench) | the same |
-| Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | 100% of lines (830) and branches (381); 29 of 30, 19 of 20, the one control survivor proven invisible (`make formal`) | 100%, 100%; 29 of 30, 20 of 20 |
-| Scan | 16 chains of at most 1,000 flops | 16 chains, longest 723, shifted on the final netlist | longest 677 |
+| Second response beat after the last data beat, memory and forwarded lines | 3 edges (rule of the response path) | 3 and 3 (`+test=response_edges`) | 5 and 5 |
+| Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | 100% of lines (854) and branches (399); 29 of 30, 19 of 20, the one control survivor proven invisible (`make formal`) | 100% (830, 381); 29 of 30, 19 of 20 |
+| Scan | 16 chains of at most 1,000 flops | 16 chains, longest 723, shifted on the final netlist | longest 723 |
 
 ## Targets and results of release 1.2
 
@@ -123,7 +126,15 @@ that starved (`+test=fairness`), and a core-register read that returned zero wit
 fell (`+test=core_reset_read`). A review of the changed plan then found reads beside completing writebacks missing
 the memory latency limit, mended in 2ad811d (a case in `+test=writeback_queue`). The changes are in 3561c3c,
 ebbfd8b, 869e909, d0355b9, 526a61d, 54bd556, 75a6000, 09f7156 and 2ad811d, with the merges 3eb5921 and a1d24d8.
-The outline stays fixed:
+
+The response path then changed once more, for a case of its own rule: a line whose beats were both in the block left
+its second response beat 5 edges after its last data beat, where 3 suffice (`+test=response_edges`, which fails on
+2266567). An idle engine with no line ready now takes a line in the cycle that completes it (ed4e0bc, 314fa78,
+d2c0393). Run 017's placement and tree then asked for two more changes, each taken from a report: a mesh read of a
+slot that a write register still holds is refused for a cycle instead of returned through a multiplexer (225ead3),
+and the memory queue's head address no longer depends on the intake's line match, since the head register loads
+whenever the head is free and a held write waits in every cycle with a read allocation (225ead3, 192cafd). The
+outline stays fixed:
 `FROZEN_CORE_SIZE` in the floorplan settings holds the core of run 005, 143.424 by 200.880 um.
 
 ## Release 1.2
@@ -191,19 +202,18 @@ holds it.
 
 Each miss stands in `signoff/pending` with its figure.
 
-- No release run has been made on run 016, and its clock insertion stood over 350 ps after the tree and at global
-  route (354.1 and 355.7 ps) before it fell to 340.9 ps on the final SPEF.
-- Run 016 was not `make signoff` in one call: it was stopped in placement for the memory queue's write rule, its
-  checkout was moved forward before global route and before the sign-off, and its first sign-off start was stopped
-  to list a constant output. No flow stage input changed after cf6b8ce, and the stamps reported every stage
-  unchanged (run record "016 Repairs and the kit's layer adjustment").
-- Layer RC set: 61.5% of nets within 10% on run 016 against 90% (run 015: 66.8%). One value per layer cannot follow
-  the share of coupling in a net's capacitance. The kit's values (41.3% on run 010), a fit to the least absolute
+- No release run has been made on run 017.
+- Run 017 was not `make signoff` in one call: five starts were stopped, four of them for causes in the synthesis,
+  placement and tree reports that changed the RTL or the placement step, and its checkout was moved forward each
+  time; its first sign-off start was stopped on a constant output that the configuration still listed. No flow stage
+  input changed after 2b0514d, and the stamps reported every stage unchanged (run record "017 Fast response start").
+- Layer RC set: 65.0% of nets within 10% on run 017 against 90% (run 016: 61.5%, run 015: 66.8%). One value per layer
+  cannot follow the share of coupling in a net's capacitance. The kit's values (41.3% on run 010), a fit to the least absolute
   error (committed) and a search for the largest share within 10% (67.6% on run 010, not committed) all stop well
   short.
-- Stage margin after placement: 82.0% within 40 ps on run 016 against 90% (run 015: 92.5%). The tree (91.5%) and
-  global route (100%) meet it. The misses are register paths (136 of 172 within 40 ps after placement), and the 28
-  paths from `mesh_rsp_ready` all lie within (`runs/016-margin-paths.csv`). The margins were fitted on runs 007, 009
+- Stage margin after placement: 89.0% within 40 ps on run 017 against 90%, two endpoints short (run 016: 82.0%, run
+  015: 92.5%). The tree (98.5%) and global route (100%) meet it. The worst miss is a tracker clock gate's enable,
+  which placement times with an ideal clock (`runs/017-stage-margins.csv`). The margins were fitted on runs 007, 009
   and 010 and are not fitted again on the repaired RTL.
 - Run 015 was not `make signoff` in one call: it was stopped once after its tree to mend the clock trim, and once by
   a session's end in its repair route, and its checkout was moved forward between starts, with no flow stage input
@@ -211,16 +221,26 @@ Each miss stands in `signoff/pending` with its figure.
   in its run record.
 
 Known weaknesses:
-- The repairs grew the synthesized netlist by 11% (75,894 cells against 68,145), most of it in the three snoop
-  queues and the tracker's address reads for them, so the frozen outline now starts at 56.5% utilization against the
+- The repairs grew the synthesized netlist by 12% (76,449 cells against 68,145), most of it in the three snoop
+  queues and the tracker's address reads for them, so the frozen outline now starts at 56.9% utilization against the
   specification's 53%.
+- The second response beat leaves 3 edges after the last data beat only where beat 0 is still in a register. A
+  memory line whose beats arrive apart reads beat 0 back from its macro (4 edges), and a line that a late snoop
+  answer completes goes through the entry's flags and the round-robin pick (5 edges). A line that completes while
+  another line is ready or in progress also waits for the pick. The peers' share of the lifetime is therefore about
+  55 of 64 cycles at 32 entries, 53 when a snoop answer comes last.
+- A fast start chooses among the three socket pairs and the memory head by a fixed order (sockets first), and only
+  when no line is ready by its registered flags, so the round-robin bound is unchanged; the bench shows at most 32
+  responses ahead of a ready one (`+test=fairness`), against the bound of 34.
+- The placement step finds setup repair buffers by their `rebuffer*` names when it removes chains of them, and it
+  removes only chains in which every buffer drives just the next one.
 - One case of the data macro budget costs two writes and a read per macro: a forwarded line that arrives after its
   memory data while an earlier line from the same socket still waits in that socket's skid buffer (review finding
   R21). The sustained workload still measures 2.0 cycles per line, but no run sets that case up on purpose.
 - The bound of `TRACKER_DEPTH` + 2 responses ahead of a ready one is shown by the bench (at most 29 at 32 entries),
   not proven. A memory beat that waits for its buffer write register can add to it (review finding R24).
-- A write waits out a burst of reads, since it joins the memory command queue only in a cycle in which no read enters
-  it. The bench's cases bound no write's wait under a read stream that never pauses.
+- A write waits out a burst of reads, since it joins the memory command queue only in a cycle with no woken read and no
+  read allocation, active or waiting. The bench's cases bound no write's wait under a read stream that never pauses.
 - After a stall, a snoop link takes its snoops from its queue, two cycles slower than the direct path, until its
   traffic pauses. It still carries one snoop in every cycle.
 - A core-register read in flight when the core reset falls relies on the reset's minimum length of 40 ns: the
@@ -237,8 +257,10 @@ Known weaknesses:
   unknown, one with opcode 2 compares true), so the push of a new read comes out unknown and the memory queue's own
   assertions print 1,715 errors from the first request on. Verilator and Yosys read the package constant. `make
   fourstate` judges only the control outputs after reset and passes, and it does not count assertion errors. The
-  connection can take a named signal at the next RTL change; run 016 was laid out from the present text.
-- Hold at FF has little room: +8.4 ps worst at sign-off on run 016 (release 1.2: +10.1 ps inside the block and
+  memory interface's new `alloc_read` connection reads the same constant. The connections can take a named signal at
+  the next RTL change; run 017 was laid out from the present text.
+- Hold at FF has little room: +3.8 ps worst at sign-off on run 017, on a scan input inside the block (run 016: +8.4
+  ps; release 1.2: +10.1 ps inside the block and
   +10.7 ps on the scan inputs, a minimum input delay of 0 ps). The block keeps no margin for a chip that times it
   flat, where hold inside a block can read a few ps worse (see "Knapweed-HA integration", Port budgets).
 - Clock insertion had 17.0 ps of room on release 1.2's finished block (333.0 ps, run 015), but global route read it 23.6 ps
