@@ -6,8 +6,8 @@ north, the three socket links to the east and the memory controller to the south
 on the west edge. The port list, encodings and ordering rules are given in the Knapweed-HA interface. These notes
 tell you what the chip must provide at that boundary and which views you receive.
 
-Limits are the specification's. The views committed in ``views/`` are those of run 016 ("016 Repairs and the kit's
-layer adjustment"), the block of the present RTL. A figure marked (run 016) was measured there. A figure marked (run
+Limits are the specification's. The views committed in ``views/`` are those of run 017 ("017 Fast response start"), the
+block of the present RTL. A figure marked (run 017) was measured there. A figure marked (run
 015) was measured in the run recorded as "015 Fan-out cap and clock trim", the run of release 1.2 on the RTL before
 the repairs, by the flow, its sign-off or its hand-off views. A figure marked (run 012) comes from the closing run of
 release 1.0 and 1.1; where it is read from the LEF, it held for run 015 too.
@@ -148,37 +148,37 @@ SDC assumes.
 
    * - Figure
      - Limit
-     - Run 016
+     - Run 017
      - Run 015
-   * - Insertion delay, latest register, SS
+   * - Insertion delay, latest register or macro clock pin, SS
      - 350 ps
-     - 340.9 ps
+     - 330.2 ps
      - 333.0 ps
    * - Earliest register, SS
      -
-     - 281.2 ps
+     - 267.3 ps
      - 264.2 ps
    * - Skew over registers and macro clock pins, SS
      - 80 ps
-     - 60.4 ps
+     - 62.8 ps
      - 71.9 ps
    * - Macro clock pins, SS
      -
-     - 280.5 to 335.4 ps
+     - 269.0 to 330.2 ps
      - 261.2 to 309.3 ps
    * - Mean arrival at the registers, from which the port budgets count
      -
-     - 284.8 ps at SS, 226.0 ps at TT, 196.4 ps at FF
+     - 270.9 ps at SS, 215.8 ps at TT, 188.2 ps at FF
      - 270.1 ps at SS, 215.8 ps at TT, 188.9 ps at FF
    * - Skew of the port registers about that mean, SS
      - 62.5 ps
-     - 33.9 ps (at TT 25.6 ps, at FF 28.4 ps)
+     - 28.2 ps (at TT 23.2 ps, at FF 22.4 ps)
      - 37.6 ps (at TT 32.8 ps, at FF 34.6 ps)
 
 The first four rows are the flow's final check on the extracted block, and the last two the sign-off's clock
-check. The ``pclk`` tree's mean arrival is 114.2 ps at SS (run 016, sign-off). The Liberty views carry the
-``core_clk`` tree as its minimum and maximum clock tree paths: 236.7 to 332.6 ps in the slow view and 169.3 to
-238.4 ps in the fast view (run 016). They are written without the BUFx8 on the clock pin, and so read lower than
+check. The ``pclk`` tree's mean arrival is 116.0 ps at SS (run 017, sign-off). The Liberty views carry the
+``core_clk`` tree as its minimum and maximum clock tree paths: 224.8 to 321.2 ps in the slow view and 160.3 to
+226.2 ps in the fast view (run 017). They are written without the BUFx8 on the clock pin, and so read lower than
 the figures above.
 
 Port budgets
@@ -223,10 +223,10 @@ The scan and test pins have a budget of 625 ps against ``core_clk`` in functiona
 ports (``scan_in[15]``, ``scan_out[15]``) 625 ps against ``pclk``. The resets are asynchronous and have no budget.
 Inside the block each reset pin reaches its synchronizer within 1,250 ps.
 
-At sign-off no port path missed setup or hold at any corner in either mode (run 016). The worst port paths in the
+At sign-off no port path missed setup or hold at any corner in either mode (run 017). The worst port paths in the
 functional mode were these (the sign-off's ``timing/func/*/sta.tsv``):
 
-.. list-table:: Port paths with the least slack (run 016, sign-off)
+.. list-table:: Port paths with the least slack (run 017, sign-off)
    :header-rows: 1
    :widths: 28 42 10 20
 
@@ -237,22 +237,23 @@ functional mode were these (the sign-off's ``timing/func/*/sta.tsv``):
    * - Setup, input
      - ``mesh_rsp_ready`` to ``mesh_rsp_data[169]``
      - SS
-     - +9.3 ps
+     - +10.1 ps
    * - Setup, output
-     - ``u_core_reset.released`` to ``sock0_dat_ready``
+     - ``u_core_reset.released`` to ``sock0_rsp_ready``
      - SS
-     - +76.6 ps
+     - +88.0 ps
    * - Hold, input
-     - ``sock2_dat_data[232]`` to ``u_combiner.data_spare[765]``
+     - ``mesh_req_flit[89]`` to ``u_intake.u_skid.spare_data[89]``
      - FF
-     - +8.4 ps
+     - +8.9 ps
    * - Hold, output
-     - ``mem_wdat_data[125]`` to its port
+     - ``sock0_snp_addr[9]`` to its port
      - FF
-     - +34.5 ps
+     - +32.7 ps
 
-The block's worst setup path (+9.3 ps at SS) is the ``mesh_rsp_ready`` path above, which drives the load enable of
-the response register, and its worst hold path (+8.4 ps at FF) is the socket data input above. Both count from the
+The block's worst setup path (+10.1 ps at SS) is the ``mesh_rsp_ready`` path above, which drives the load enable of
+the response register. Its worst hold path (+3.8 ps at FF) lies inside the block, on a scan input, and the worst
+port hold path is the request flit input above (+8.9 ps). Both count from the
 mean clock arrival, so the chip must keep each within its budget. The block keeps no further hold margin for timing at
 the chip: if the chip times the block flat, with its own extraction and clock tree, hold inside the block can read a
 few ps worse than the block's own sign-off, and the chip must repair or check it there.
@@ -323,23 +324,23 @@ limit to which its sign-off holds it, even though it uses less.
 
    * - Rail
      - Limit
-     - Drop (run 016)
+     - Drop (run 017)
    * - VDD
      - 3%
-     - 0.75% (4.73 mV)
+     - 0.66% (4.15 mV)
    * - VSS
      - 3%
-     - 0.82% (5.16 mV)
+     - 1.03% (6.52 mV)
 
 The analysis used the sign-off workload's activity and added 1.2 mW for each hint macro and 2.5 mW for each data
-macro, 14.6 mW in all. The block's power on that workload is 60.7 mW at SS (run 016; run 015: 63.5 mW). Both rest on
+macro, 14.6 mW in all. The block's power on that workload is 62.1 mW at SS (run 017; run 015: 63.5 mW). Both rest on
 the fakeram macros' stated power, so they are estimates.
 
 Test
 ----
 
-The block has 16 scan chains on ``scan_in`` and ``scan_out``, at most 1,000 flops each (longest 723, run 016). Chain
-15 holds the ``pclk`` domain alone (62 flops, run 016), and no chain changes clock, so the chains need no lockup
+The block has 16 scan chains on ``scan_in`` and ``scan_out``, at most 1,000 flops each (longest 723, run 017). Chain
+15 holds the ``pclk`` domain alone (62 flops, run 017), and no chain changes clock, so the chains need no lockup
 latch. The clock gates pass the clock through their test enable, which is ``scan_en``.
 
 .. list-table::
@@ -370,7 +371,7 @@ Views
 
 ``make handoff`` writes the views from the finished database into ``build/handoff/knapweed_ha/``, and ``make
 handoff-views`` copies the LEF, Liberty and SDC views into ``views/`` to be committed. The committed views are run
-016's, written by that target. The flow sorts two parts of them after
+017's, written by that target. The flow sorts two parts of them after
 writing, because their writers order them differently in each session: the macros' derate lines in the SDC views and
 the timing groups of each pin in the Liberty views.
 

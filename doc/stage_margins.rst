@@ -464,6 +464,41 @@ register paths, as were run 015's. The margins were fitted before the repairs ch
 paths, and have not been fitted on the repaired RTL. The tables of run 016 are ``runs/016-stage-margins.csv``,
 ``runs/016-stage-slack.csv`` and ``runs/016-fanout-slew.csv``.
 
+Run 017
+~~~~~~~
+
+Run 017 lays out the RTL with the fast response start with the same margins (run record "017 Fast response start"),
+and its stage margin table comes from ``make stage-margin`` in its sign-off steps:
+
+.. list-table:: Run 017
+   :header-rows: 1
+
+   * - Stage
+     - Margin
+     - Median excess
+     - Within 40 ps
+     - Worst miss
+   * - After placement
+     - 49 ps
+     - 44.1 ps
+     - 178 of 200 (89.0%)
+     - +196.1 ps (``u_tracker.g_entry[12].u_entry.u_payload_gate.u_icg/ENA``)
+   * - After the tree
+     - 34 ps
+     - 26.5 ps
+     - 197 of 200 (98.5%)
+     - +121.1 ps (``u_hint.g_slot[0].mask[5]``)
+   * - Global route
+     - 2 ps
+     - -0.6 ps
+     - 200 of 200 (100%)
+     - -30.8 ps
+
+Placement misses the target by two endpoints and stays in ``signoff/pending``. The worst miss is a tracker clock
+gate's enable, which placement times with an ideal clock. The path classes and
+the fan-out table were not measured on run 017. The tables of run 017 are ``runs/017-stage-margins.csv`` and
+``runs/017-stage-slack.csv``.
+
 Margins in repair
 -----------------
 
