@@ -341,7 +341,7 @@ of the placed block with a hint macro turned and the clock pin moved). It prints
 of c3d2dd2, started by `env -i` with only `PATH` and an empty `HOME` (so without `FLOW_HOME` in the environment),
 beside run 016's detailed route at eight threads, it gave 12 passed, 0 failed in 13 minutes (785 s); the flow
 through placement took most of it (711 s). The same on ef6758f, with the sign-off configuration and views of run 016,
-gave 12 passed, 0 failed in 647 s. Before 24a1097 the testbench compiled
+gave 12 passed, 0 failed in 647 s, and on 9f12791, with run 017's, 12 passed, 0 failed in 668 s. Before 24a1097 the testbench compiled
 into one C++ function of 128,000 lines, which took half an hour, and CI took 72 minutes.
 
 | Target | What it does |
