@@ -12,17 +12,17 @@ mesh-stop blocks are meant to take over: a small Tcl library driven by make, on 
 The picture is the finished database of run 017, written by the command of `make routed-picture`. Hint macros stand
 on the west side in two rows of two facing pairs, the data macros in the south.
 
-The present RTL carries seven repairs at the ports since release 1.2: writebacks no longer hold the memory command
-queue, each socket link has a snoop queue of its own, a line starts on `mesh_rsp` only with both of its beats in the
-block, and an idle response engine starts a line in the cycle that completes it, so that its second response beat
-leaves 3 edges after its last data beat; ready responses and the tracker's other picks go round-robin, and a core
-reset no longer spoils an APB read in flight. Global route reserves the kit's 25% of each layer, resistance-aware,
-and the hand-off SDC views count each port budget from its reference register. Run 017 laid this design out from a
-clean checkout (run record "017 Fast response start"), and its whole sign-off, `SIGNOFF_RECORD=1 make
-signoff-checks` at 21971f3, gave **SIGNOFF PASS** in both modes, 29 checks passed and none open, in 32 minutes. Its figures are in
+The present RTL carries the repairs at the ports since release 1.2. Writebacks no longer hold the memory command
+queue, and each socket link has a snoop queue of its own. A line starts on `mesh_rsp` only with both of its beats in
+the block, and an idle response engine starts a line in the cycle that completes it, so that its second response beat
+leaves 3 edges after its last data beat. Ready responses and the tracker's other picks go round-robin, and a core
+reset no longer spoils an APB read in flight. Global route reserves the kit's 25% of each layer, resistance-aware, and
+the hand-off SDC views count each port budget from its reference register. Run 017 laid this design out from a clean
+checkout (run record "017 Fast response start"), and its whole sign-off, `SIGNOFF_RECORD=1 make signoff-checks` at
+21971f3, gave **SIGNOFF PASS** in both modes, 29 checks passed and none open, in 32 minutes. Its figures are in
 `runs/signoff.csv`. Of its own steps 8 of 9 passed. The stage margin after placement misses its target (89.0% against
-90%), and the layer RC set, measured apart, misses its own (65.0% against 90%). Both stand in `signoff/pending`, so
-by the specification's own measures the block is not yet fully signed off. No release run has been made on run 017.
+90%), and the layer RC set, measured apart, misses its own (65.0% against 90%). Both stand in `signoff/pending`, so by
+the specification's own measures the block is not yet fully signed off. No release run has been made on run 017.
 
 The last release is release 1.2, commit fab3725, on the RTL before the repairs. Run 015 built it, and its whole
 sign-off gave **SIGNOFF PASS**, 29 passed, with all 9 own steps passing. The table "Targets and results of release
